@@ -1,0 +1,18 @@
+module gfd_reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  output logic sync_rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // the raw reset is sampled as data, since no scan flop has an asynchronous reset
+  always_ff @(posedge clk) begin
+    stage1 <= async_rst_n;
+    stage2 <= stage1;
+  end
+
+  assign sync_rst_n = stage2;
+
+endmodule
