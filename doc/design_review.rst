@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Rows R1 to R8 come from the review of the first
+plan, and rows C1 to C4 from a second review of the revised plan. Every fault
+listed here has been fixed in the plan. The status stays planned until the
+covering run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 30 7 26 14 6
+
+   * - Row
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Results are lost at a stalled result port.
+     - ``res0_ready`` stays low for 40 cycles while port 0 accepts a request
+       every cycle. Banks never stall, so each new result overwrites the one in
+       the result port register. Stopping ``fab0_ready`` from ``res0_ready`` is
+       too slow and too late, with ten results in flight.
+     - high
+     - A 12-entry result queue at each result port, and a result credit for
+       every granted request.
+     - ``result_stall``
+     - planned
+   * - R2
+     - A probe part can use a later probe's verdict.
+     - Read for ownership A is denied and its part in bank 7 waits a cycle. B
+       is granted one cycle after A. With one verdict held per bank, A's part
+       reads B's grant, clears presence and sends nothing, so a holder is
+       lost.
+     - high
+     - A 3-bit probe number, at most eight probes outstanding, and an
+       eight-entry verdict table in each bank that a part reads by its number.
+     - ``make model`` (pipeline model), ``probes``
+     - planned
+   * - R3
+     - Write-queue credits cap the rated throughput near 2.6 requests a cycle.
+     - The way is known only at B5, so a slot had to reserve an entry in all
+       four 4-entry way queues for the 9 to 10 cycles until its credit came
+       back. A bank then admits about 0.44 directory slots a cycle against the
+       0.675 needed.
+     - high
+     - 16-entry way queues and a 12-entry eviction queue, an occupancy report
+       from each bank, and a hold only when the free entries fall below the
+       slots still in flight.
+     - ``workload``, ``holds``
+     - planned
+   * - R4
+     - SRAM contents are undefined after reset.
+     - Gate-level runs start the memories at random values or all ones, so
+       every directory word looks valid with every host present and every grant
+       bit is set. The kit's model ORs writes into X in the four-state run. A
+       core reset in mid-traffic leaves queued updates half applied.
+     - high
+     - An initialization sweep of 256 cycles after every core reset, with the
+       fabric ports not ready and APB held. The four-state run uses a memory
+       model whose writes replace the word.
+     - ``core_reset``, gate-level runs from random and all-ones starts, the
+       four-state Icarus run
+     - planned
+   * - R5
+     - The fabric ports reopen before the APB write completes.
+     - The core writes the table and acknowledges, but ``apb_ready`` follows 20
+       to 30 ns later through the synchronizers. Up to 120 requests accepted
+       before the transfer completes already use the new value.
+     - medium
+     - A four-phase handshake. The ports stay stopped until the core sees the
+       request withdrawn, after ``apb_ready``.
+     - ``table_writes``
+     - planned
+   * - R6
+     - Two reads for ownership granted in one cycle are probed in opposite
+       orders.
+     - Hosts 1 (bank 0) and 5 (bank 1) ask for ownership of one block in the
+       same cycle. Each bank sees its own probe first, each probe clears the
+       other requester, both are granted and invalidated, and the directory
+       records neither.
+     - medium
+     - At most one read for ownership is granted a cycle.
+     - ``make model`` (message model), ``probes``
+     - planned
+   * - R7
+     - The spine cannot carry its east-west buses in 40 um.
+     - M7 is vertical and the banks own M1 to M6, so every east-west wire runs
+       in the spine on M4 and M6. Beside the west banks 1,237 wires cross,
+       and a 40 um spine gives about 930 usable tracks once its own cells,
+       repeaters and clock trunk take their share.
+     - medium
+     - The spine height follows from the project's own count, 1,237 wires at
+       the cut beside the west banks, which gives 54.0 um.
+     - global route of the top's floorplan, with overflow and congestion in
+       its run record
+     - planned
+   * - R8
+     - The port registers' skew bar is tighter than the domain skew target.
+     - The domain allows 100 ps of skew, but each level's port registers must
+       stay within 50 ps of that level's mean clock arrival at every corner.
+       West and east port groups 100 ps apart fail.
+     - low
+     - The port registers are fed from matched branches at the spine's middle
+       and kept within 50 ps of the mean.
+     - clock checks of sign-off at both levels, the skew and insertion-delay
+       script
+     - planned
+   * - C1
+     - An eviction can leave after a probe message that it must precede.
+     - Bank 0 evicts a block held by host A, and the eviction waits in the
+       bank's queue. Host B's read for ownership of that block then probes bank
+       0, which no longer holds it, so the probe message leaves first without
+       A. A's stale copy survives B's ownership.
+     - high
+     - A bank sends its probe answers and evictions in the order it made them.
+       An eviction that reaches the top before a probe's last answer leaves the
+       invalidation port before that probe's message.
+     - ``make model`` (message model), ``probes``
+     - planned
+   * - C2
+     - Probe reservations can deadlock a bank held by evictions.
+     - Reads for ownership reserve every place of the invalidation output
+       queue. A bank whose eviction queue is full finds no place for its
+       evictions, so it never drains, never takes its probe parts, and the
+       probes never complete.
+     - high
+     - A 16-place output queue, with eight places that probes may reserve and
+       eight kept for evictions, one credit for each bank.
+     - ``make model`` (deadlock check of the message model),
+       ``result_stall``
+     - planned
+   * - C3
+     - An uncorrectable word in a probed bank can silently drop a holder.
+     - A probe part meets an uncorrectable word in the set. If that word held
+       the block, its presence bits are lost, and the mask leaves out a host
+       that still has a copy.
+     - high
+     - That bank answers with all four of its hosts and the message is
+       PROBE_UNC. The word is never allocated or rewritten until the next core
+       reset.
+     - ``ecc``
+     - planned
+   * - C4
+     - An APB reset can change a write while the core carries it out.
+     - ``presetn`` falls while the core is acting on a table write. The
+       address, data and direction registers reset or change under it, and the
+       core writes a mixture of two transfers.
+     - medium
+     - Address, data and direction are held in ``pclk`` registers without
+       reset, loaded only when the request and the synchronized acknowledge
+       are both low. The core applies a write whole or not at all.
+     - ``apb_reset``, which sweeps the APB reset across the core's write
+       window
+     - planned
