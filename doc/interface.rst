@@ -5,7 +5,9 @@ Aronia-GFD has one core clock (``clk``, 1.0 GHz) and one APB clock (``pclk``,
 100 MHz, asynchronous to ``clk``). Every fabric, result and invalidation port
 is timed by ``clk`` and every APB port by ``pclk``. All handshakes are
 valid/ready: a transfer takes place at a rising ``clk`` edge at which both are
-high. Every output is driven from a register, apart from the scan outputs,
+high. Once ``valid`` is high it stays high, with its fields unchanged, until
+the transfer. This holds for the fabric side's requests and for the block's
+results and messages alike. Every output is driven from a register, apart from the scan outputs,
 which are gated by ``scan_mode``.
 
 Cycle numbers below count from the port register. A request that is
@@ -134,7 +136,8 @@ Result status
   Bits       Name   Meaning
   =========  =====  ================================================================
   3:0        code   result code (table below)
-  4          SHR    the decoder is shared, so the directory was read
+  4          SHR    the decoder is shared and the opcode reads the directory
+                    (read, read for ownership, release)
   5          HIT    the block was found in the requester's bank
   6          ALC    an entry was allocated for the block
   7          EVC    the allocation evicted a block; an eviction message follows
@@ -142,7 +145,7 @@ Result status
   9          UNC    an uncorrectable word was found in the set
   10         INV    a back-invalidation message follows for this request
   11         FUL    no way could be allocated because every way is uncorrectable
-  16:12      host   host number, zero for code 2
+  16:12      host   host number, zero where no source-ID entry matches
   28:17      spid   the request's source ID
   32:29      op     the request's opcode
   35:33      probe  probe number of a read for ownership on a shared decoder, else 0
@@ -160,7 +163,8 @@ Result codes
   0       OK              the request was carried out
   ======  ==============  =============================================================
 
-The directory flags (bits 11:4) are zero unless the code is OK or DENIED. For a
+The directory flags (bits 11:4) and the probe number are zero unless the code
+is OK or DENIED. For a
 denied request only SHR, COR and UNC can be set. ``res<p>_dpa`` and
 ``res<p>_partition`` are those of the matching decoder, or zero where none
 matches. Requests with codes 2 to 5 reach no bank and change no table, but
@@ -196,13 +200,17 @@ Lookup
   block's. A word with a single-bit error is corrected, used, and written
   back. A word with an uncorrectable error never matches, is never chosen for
   allocation, and is never rewritten, so it stays excluded until the next
-  core reset.
+  core reset. A match needs only the tag, so a hit keeps the partition
+  that the entry was allocated with. A lookup writes back its corrected
+  words whether or not its request is granted, and an entry that becomes
+  empty is written as all zeros.
 
 Read (granted)
   On a hit the requester's presence bit is set. On a miss the block is
   allocated into the lowest empty way. With no empty way, the victim is the
-  first correctable way at or after the bank's rotating pointer, which then
-  moves one way on. The victim's block is evicted: an eviction message carries
+  first correctable way at or after the bank's rotating pointer, and the
+  pointer then moves to one past its old value (modulo ``DIR_WAYS``). The
+  pointer does not move on an allocation into an empty way. The victim's block is evicted: an eviction message carries
   its presence to the invalidation port. The new entry holds the requester
   alone.
 
@@ -233,8 +241,10 @@ Invalidation messages
   5      PROBE_UNC   as PROBE, but some bank met an uncorrectable word in the set
   =====  ==========  ==============================================================
 
-Every granted read for ownership on a shared decoder sends exactly one PROBE or
-PROBE_UNC message, also when its mask is empty. A denied one sends none. A
+Every read for ownership on a shared decoder that reaches a bank takes the
+next probe number, counting 0 to 7 in grant order from zero after a core
+reset, whether it is granted or not. Every granted one sends exactly one
+PROBE or PROBE_UNC message, also when its mask is empty. A denied one sends none. A
 bank that meets an uncorrectable word in the probed set reports all four of
 its hosts (the requester's own bit aside), so the mask is never short of a
 holder. An eviction message carries the victim's block, its partition and its
@@ -263,7 +273,9 @@ A read against a probe of the same block
 
 An eviction against a probe
   An eviction that a bank made before its part of a probe leaves the
-  invalidation port before that probe's message.
+  invalidation port before that probe's message. The order of a probe's
+  message and an eviction made after that bank's part is free, and so is the
+  order of a read for ownership's result and its message.
 
 A table write against traffic
   A write applies to every request accepted after the APB transfer completes
@@ -290,16 +302,17 @@ Latency
 Without contention a result is valid on ``res<p>_valid`` in cycle 10, for
 every bank and every code. A back-invalidation is valid on ``inv_valid`` by
 cycle 12 when every bank was free for its probe part in the cycle of the
-grant. The limit for both is 12 cycles.
+grant. The limit for both is 12 cycles. Eviction messages have no latency bound.
 
 Registers
 ---------
 
 Registers are reached over APB. Every transfer, read or write, is passed to
-the core through a four-phase request and acknowledge handshake, so a
-transfer takes four to six ``pclk`` cycles. An address that is not listed
-completes with ``apb_slverr`` and changes nothing. Core registers reset to
-zero on ``rst_n``.
+the core through a four-phase request and acknowledge handshake, so a transfer takes at least four ``pclk`` cycles, and longer while the
+ports drain or the sweep runs. An address that is not listed completes with
+``apb_slverr`` and changes nothing. Writes to the read-only registers are
+ignored and complete without an error. Core registers reset to zero on
+``rst_n``.
 
 Register map
   ================  =====  ============  ==================================================
@@ -323,15 +336,23 @@ Register map
 Unlisted bits read as zero and are ignored on write.
 
 ERR_STATUS
-  The first uncorrectable word found by any lookup sets bit 0 and records
-  its bank, way and set. A later one while bit 0 is set sets bit 1 only.
-  Writing 1 to bit 0 clears bits 0 and 1.
+  Each lookup reports at most one uncorrectable word (its lowest way) and
+  at most one corrected word for each bank, and ERR_COUNT counts these
+  reports, so a word that stays uncorrectable is counted at every lookup.
+  The first report sets bit 0 and records its bank, way and set, taking the
+  lowest bank when several report in one cycle. A report while bit 0 is set,
+  or a second one in the same cycle, sets bit 1 only. Writing 1 to bit 0
+  clears bits 0 and 1, and the recorded fields stay.
 
 INJECT
-  Writing with bit 0 set arms the injection. The next directory write in
-  the chosen bank has bit A of the word flipped, and bit B too when bit 1 is
-  set. Bit 0 then clears by itself. Bits A and B range over 0 to 39 and must
-  differ for a double error.
+  Writing with bit 0 set arms the injection. The next directory SRAM write
+  in the chosen bank (the lowest way when several ways write in one cycle)
+  has bit A of the word flipped, and bit B too when bit 1 is set. Bit 0 then
+  clears by itself. A flip of a bit above 39 has no effect, and A equal to B
+  gives a single error. Writing INJECT with bit 0 clear clears the bit but
+  does not withdraw an injection that is already armed, so software waits
+  for bit 0 to clear before it arms again. The flipped word is seen by
+  lookups that read it from the SRAM.
 
 GRANT
   A write replaces one 32-bit word of a grant row by read-modify-write in
@@ -343,19 +364,21 @@ Resets
 Core reset alone (``rst_n`` low)
   Every ``clk`` register is reset, every fabric ``ready`` and every
   ``res<p>_valid`` and ``inv_valid`` is low, and requests and results in
-  flight are lost. APB transfers complete with ``apb_slverr`` and change
-  nothing. When ``rst_n`` rises, an initialization sweep writes zero to every
+  flight are lost. APB transfers complete with ``apb_slverr`` and read data
+  of zero, and change nothing. When ``rst_n`` rises, an initialization sweep writes zero to every
   grant row and every directory word in 256 cycles, with the fabric ports
   not ready and APB transfers held. The first request can be accepted in the
   cycle after the sweep ends. Every grant and every tracked block is
   forgotten, so the hosts must drop their copies before a core reset.
 
 APB reset alone (``presetn`` low)
-  The APB interface is reset and accepts no transfer. Traffic runs on. A
-  transfer in progress is dropped: the core applies it whole or not at all,
-  and the fabric ports do not stay stopped. After ``presetn`` rises a new
-  transfer starts only when the core has withdrawn its acknowledge, and the
-  first transfer can begin in the first ``pclk`` cycle after reset.
+  The APB interface is reset and accepts no transfer, and ``apb_ready`` and
+  ``apb_slverr`` are low. Traffic runs on. A transfer in progress is
+  dropped: the core applies it whole or not at all, and the fabric ports do
+  not stay stopped. A transfer can be presented in the first ``pclk`` cycle
+  after ``presetn`` rises. It is passed to the core only once the core has
+  withdrawn its acknowledge of the dropped transfer, and ``apb_ready``
+  stays low until then.
 
 Partition ports
 ---------------

@@ -1,0 +1,78 @@
+include = "signoff/gfd_top.limits.toml"
+design = "designs/gfd_top.json"
+patience = 4
+
+[files]
+synth = "build/gfd_top/1_synth.v"
+odb = "build/gfd_top/6_final.odb"
+gds = "build/gfd_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gfd_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gfd_top.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "gfd_bank"
+lef = "build/gfd_bank/views/gfd_bank.lef"
+gds = "build/gfd_bank/views/gfd_bank.gds"
+lib = { slow = "build/gfd_bank/views/gfd_bank_ss.lib", typical = "build/gfd_bank/views/gfd_bank_tt.lib", fast = "build/gfd_bank/views/gfd_bank_ff.lib" }
+
+# scan ports in func, where the chains stand still
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each raw reset enters only its own two-flop synchronizer (u_core_reset on clk, u_apb_reset on pclk), which samples it as data"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "the tester holds both resets high while it shifts, and scan_en selects every flop's scan input, so the synchronizers' flops only pass chain bits"
+
+# apb handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "core_ack", "core_up"]
+reason = "four-phase handshake: the APB side's request enters u_config.u_request_sync, and the core's acknowledge and out-of-reset flag enter u_apb.u_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_addr", "request_write", "request_wdata"]
+gated_by = ["u_config.request_sync"]
+reason = "address, direction and write data are loaded only while no request is pending and stay unchanged until the core has seen the request withdrawn"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata", "core_error"]
+gated_by = ["u_apb.ack_sync"]
+reason = "read data and error flag change only together with the acknowledge and hold until the request is withdrawn, and the APB side takes them only behind the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after floorplanning"
+
+[power]
+workload = "test=workload"
+# sources.VDD and sources.VSS are still to come: the M9 feed points of the
+# bump grid, which the top's power grid fixes. Until they are listed the
+# drop is read from the grid's own top straps, which shows far too little.
