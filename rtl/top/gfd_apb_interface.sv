@@ -1,0 +1,74 @@
+module gfd_apb_interface (
+  input  logic        pclk,
+  input  logic        prst_n,
+  input  logic [15:2] apb_addr,
+  input  logic        apb_sel,
+  input  logic        apb_enable,
+  input  logic        apb_write,
+  input  logic [31:0] apb_wdata,
+  output logic [31:0] apb_rdata,
+  output logic        apb_ready,
+  output logic        apb_slverr,
+  output logic        request,
+  output logic [13:0] request_addr,
+  output logic        request_write,
+  output logic [31:0] request_wdata,
+  input  logic        core_ack,
+  input  logic        core_up,
+  input  logic [31:0] core_rdata,
+  input  logic        core_error
+);
+
+  logic ack_sync;
+  logic up_sync;
+  logic access;
+  logic done;
+
+  // These two run without reset, so that after an APB reset the true state of the core side is
+  // seen at once and no new request starts under a stale acknowledge.
+  gfd_sync #(.WIDTH(2)) u_sync (
+    .clk      (pclk),
+    .rst_n    (1'b1),
+    .async_in ({core_ack, core_up}),
+    .sync_out ({ack_sync, up_sync})
+  );
+
+  // transfer held for the core; no reset, loaded only while idle
+  always_ff @(posedge pclk) begin
+    if (!request && !ack_sync) begin
+      request_addr  <= apb_addr;
+      request_write <= apb_write;
+      request_wdata <= apb_wdata;
+    end
+  end
+
+  assign access = apb_sel && apb_enable && !apb_ready;
+  assign done   = apb_sel && apb_enable && apb_ready;
+
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      request    <= 1'b0;
+      apb_ready  <= 1'b0;
+      apb_slverr <= 1'b0;
+      apb_rdata  <= '0;
+    end else begin
+      apb_ready <= 1'b0;
+      if (done) begin
+        request <= 1'b0;
+      end else if (access && !up_sync) begin
+        // core in reset
+        apb_ready  <= 1'b1;
+        apb_slverr <= 1'b1;
+        apb_rdata  <= '0;
+        request    <= 1'b0;
+      end else if (access && request && ack_sync) begin
+        apb_ready  <= 1'b1;
+        apb_slverr <= core_error;
+        apb_rdata  <= core_rdata;
+      end else if (apb_sel && !request && !ack_sync && up_sync && !apb_ready) begin
+        request <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,89 @@
+module gfd_decode_stage (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        head_valid,
+  input  logic [87:0] head_request,
+  input  logic        source_hit,
+  input  logic [4:0]  source_host,
+  input  logic        range_hit,
+  input  logic [12:0] range_offset,
+  input  logic        range_in_pool,
+  input  logic        range_shared,
+  input  logic [3:0]  range_partition,
+  input  logic        grant,
+  output logic        take,
+  output logic        valid,
+  output logic [2:0]  code,
+  output logic [4:0]  host,
+  output logic        shared,
+  output logic [3:0]  partition,
+  output logic [39:0] dpa,
+  output logic [3:0]  opcode,
+  output logic [11:0] spid,
+  output logic [15:0] tag
+);
+
+  logic [55:0] addr;
+  logic [11:0] head_spid;
+  logic [3:0]  head_opcode;
+  logic [15:0] head_tag;
+  logic [2:0]  next_code;
+  logic [4:0]  next_host;
+  logic [39:0] next_address;
+  logic [12:0] next_offset;
+  logic [39:0] address;
+  logic [12:0] offset;
+  logic [3:0]  next_partition;
+  logic        next_shared;
+
+  assign {addr, head_spid, head_opcode, head_tag} = head_request;
+
+  // the upper region bits were decoded from the head register beside this stage
+  logic unused_region;
+  assign unused_region = ^addr[55:40];
+
+  // status code, highest precedence first; code 0 marks a request for a bank
+  always_comb begin
+    if (head_opcode[3:2] != 2'b00) begin
+      next_code = 3'd5;
+    end else if (!source_hit) begin
+      next_code = 3'd2;
+    end else if (!range_hit) begin
+      next_code = 3'd3;
+    end else if (!range_in_pool) begin
+      next_code = 3'd4;
+    end else begin
+      next_code = 3'd0;
+    end
+  end
+
+  assign next_host      = source_hit ? source_host : 5'd0;
+  assign next_address   = range_hit ? addr[39:0] : 40'd0;
+  assign next_offset    = range_hit ? range_offset : 13'd0;
+  assign next_partition = range_hit ? range_partition : 4'd0;
+  assign next_shared    = range_hit && range_shared;
+
+  assign take = head_valid && (!valid || grant);
+
+  gfd_enable_register #(.WIDTH(3 + 5 + 1 + 4 + 40 + 13 + 4 + 12 + 16)) u_decode (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (take),
+    .d       ({next_code, next_host, next_shared, next_partition, next_address, next_offset,
+               head_opcode, head_spid, head_tag}),
+    .q       ({code, host, shared, partition, address, offset, opcode, spid, tag})
+  );
+
+  // the device region add is done here, beside arbitration, since only the data path uses it
+  assign dpa = {address[39:27] + offset, address[26:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+    end else begin
+      valid <= take || (valid && !grant);
+    end
+  end
+
+endmodule

@@ -1,0 +1,104 @@
+module gfd_queue #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 12
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  // the head register counts as one of the DEPTH places
+  localparam int STORE = DEPTH - 1;
+  localparam int PW = $clog2(STORE);
+  localparam int CW = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0] entry [STORE];
+  logic [PW-1:0]    write_ptr;
+  logic [PW-1:0]    read_ptr;
+  logic [CW-1:0]    stored;
+  logic             head_free;
+  logic             to_head;
+  logic             to_store;
+  logic             from_store;
+  logic             head_load;
+  logic [WIDTH-1:0] head_next;
+  logic [WIDTH-1:0] store_out;
+
+  assign head_free  = !head_valid || pop;
+  assign from_store = head_free && (stored != 0);
+  assign to_head    = push && head_free && (stored == 0);
+  assign to_store   = push && !to_head;
+  assign head_load  = from_store || to_head;
+
+  // storage entries
+  for (genvar i = 0; i < STORE; i++) begin : g_entry
+    gfd_enable_register #(.WIDTH(WIDTH)) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (to_store && (write_ptr == PW'(i))),
+      .d       (push_data),
+      .q       (entry[i])
+    );
+  end
+
+  always_comb begin
+    store_out = '0;
+    for (int i = 0; i < STORE; i++) begin
+      if (read_ptr == PW'(i)) begin
+        store_out = entry[i];
+      end
+    end
+  end
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      stored    <= '0;
+    end else begin
+      if (to_store) begin
+        write_ptr <= (write_ptr == PW'(STORE - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (from_store) begin
+        read_ptr <= (read_ptr == PW'(STORE - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      stored <= stored + CW'(to_store) - CW'(from_store);
+    end
+  end
+
+  // head register
+  assign head_next = from_store ? store_out : push_data;
+
+  gfd_enable_register #(.WIDTH(WIDTH)) u_head (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (head_load),
+    .d       (head_next),
+    .q       (head_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= head_load;
+    end
+  end
+
+  assign count = stored + CW'(head_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(to_store && stored == CW'(STORE)))
+        else $error("gfd_queue overflow");
+    end
+  end
+
+endmodule

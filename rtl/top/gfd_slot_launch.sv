@@ -1,0 +1,126 @@
+module gfd_slot_launch #(
+  parameter int HOP_STAGES = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        select_valid,
+  input  logic [6:0]  select_source,
+  input  logic [1:0]  select_kind,
+  input  logic [2:0]  select_probe,
+  input  logic [4:0]  port_host      [4],
+  input  logic [3:0]  port_opcode    [4],
+  input  logic        port_shared    [4],
+  input  logic [39:0] port_dpa       [4],
+  input  logic [3:0]  port_partition [4],
+  input  logic [1:0]  current_host,
+  input  logic [31:0] current_block,
+  input  logic [3:0]  current_partition,
+  input  logic        table_write,
+  input  logic [7:0]  table_row,
+  input  logic [1:0]  table_word,
+  input  logic [31:0] table_data,
+  input  logic [7:0]  init_row,
+  output logic        slot_valid,
+  output logic [1:0]  slot_kind,
+  output logic [1:0]  slot_port,
+  output logic [1:0]  slot_host,
+  output logic [1:0]  slot_opcode,
+  output logic        slot_shared,
+  output logic [11:0] slot_region,
+  output logic [31:0] slot_block,
+  output logic [3:0]  slot_partition,
+  output logic [2:0]  slot_probe
+);
+
+  localparam int WIDTH = 2 + 2 + 2 + 2 + 1 + 12 + 32 + 4 + 3;
+
+  logic [1:0]       next_port;
+  logic [1:0]       next_host;
+  logic [1:0]       next_opcode;
+  logic             next_shared;
+  logic [11:0]      next_region;
+  logic [31:0]      next_block;
+  logic [3:0]       next_partition;
+  logic             stage_valid [HOP_STAGES + 1];
+  logic [WIDTH-1:0] stage_data  [HOP_STAGES + 1];
+
+  // crossbar select, one source at most
+  always_comb begin
+    next_port      = '0;
+    next_host      = '0;
+    next_opcode    = '0;
+    next_shared    = 1'b0;
+    next_region    = '0;
+    next_block     = '0;
+    next_partition = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (select_source[p]) begin
+        next_port      = next_port | ((select_kind == 2'd0) ? 2'(p) : 2'd0);
+        next_host      = next_host | port_host[p][1:0];
+        next_opcode    = next_opcode | port_opcode[p][1:0];
+        next_shared    = next_shared | port_shared[p];
+        next_region    = next_region | port_dpa[p][38:27];
+        next_block     = next_block | port_dpa[p][39:8];
+        next_partition = next_partition | port_partition[p];
+      end
+    end
+    if (select_source[4]) begin
+      next_host      = next_host | current_host;
+      next_opcode    = next_opcode | 2'd1;
+      next_shared    = 1'b1;
+      next_region    = next_region | current_block[30:19];
+      next_block     = next_block | current_block;
+      next_partition = next_partition | current_partition;
+    end
+    if (select_source[5]) begin
+      next_opcode    = next_opcode | {1'b0, table_write};
+      next_region    = next_region | {table_row, 2'b00, table_word};
+      next_block     = next_block | table_data;
+    end
+    if (select_source[6]) begin
+      next_region    = next_region | {init_row, 4'd0};
+    end
+  end
+
+  // launch register and spine stages
+  gfd_enable_register #(.WIDTH(WIDTH)) u_launch (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (select_valid),
+    .d       ({select_kind, next_port, next_host, next_opcode, next_shared, next_region,
+               next_block, next_partition, select_probe}),
+    .q       (stage_data[0])
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid[0] <= 1'b0;
+    end else begin
+      stage_valid[0] <= select_valid;
+    end
+  end
+
+  for (genvar s = 1; s <= HOP_STAGES; s++) begin : g_hop
+    gfd_enable_register #(.WIDTH(WIDTH)) u_stage (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (stage_valid[s-1]),
+      .d       (stage_data[s-1]),
+      .q       (stage_data[s])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_valid[s] <= 1'b0;
+      end else begin
+        stage_valid[s] <= stage_valid[s-1];
+      end
+    end
+  end
+
+  assign slot_valid = stage_valid[HOP_STAGES];
+  assign {slot_kind, slot_port, slot_host, slot_opcode, slot_shared, slot_region,
+          slot_block, slot_partition, slot_probe} = stage_data[HOP_STAGES];
+
+endmodule
