@@ -1,0 +1,5 @@
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# clock nets are routed on M5, whose resistance is far below the platform's
+# estimate of 51 ohm/um, so the estimate would overstate the tree's delay
+set_wire_rc -clock -layer M5

@@ -1,0 +1,1 @@
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
