@@ -1,0 +1,669 @@
+package gfd_scoreboard_pkg;
+
+  import gfd_tb_pkg::*;
+  import gfd_model_pkg::*;
+
+  class gfd_race;
+    gfd_request requests[$];
+    gfd_message messages[$];
+    int results = 0;
+    int outcome = -1;
+  endclass
+
+  class gfd_scoreboard;
+    gfd_model model;
+    realtime period;
+
+    // fabric side
+    gfd_request send_queue[PORTS][$];
+    gfd_request presented[PORTS];
+    gfd_request expected[PORTS][$];
+    int next_id = 1;
+    int tag_count[PORTS];
+    bit [15:0] tag_base;
+
+    // a read for ownership keeps its set to itself until its result and message are in
+    int busy_any[SETS];
+    int busy_own[SETS];
+    int own_waiting[SETS];
+    int waiting_set[PORTS];
+
+    // invalidation side
+    gfd_message expected_inv[$];
+    gfd_message seen_inv[$];
+    gfd_message evictions[$];
+    int evict_sequence[BANKS];
+    gfd_request live_probe[8];
+    int next_probe;
+    longint last_probe_accept;
+    int probes_waiting;
+    int probes_waiting_peak;
+    int probes_waiting_limit = 9;
+    gfd_race races[$];
+
+    // APB
+    gfd_apb_op apb_queue[$];
+    bit ways_known;
+
+    // 0 running, 1 reset not acted yet, 2 in reset, 3 sweep
+    int core_state = 1;
+    realtime release_time;
+
+    // back-pressure
+    bit result_hold[PORTS];
+    int result_low_percent[PORTS];
+    bit inv_hold;
+    int inv_low_percent;
+    longint last_result_low = -1;
+
+    // statistics
+    longint accepted[PORTS];
+    longint results_seen;
+    longint messages_seen;
+    realtime last_accept_time[PORTS];
+    int outstanding_limit = 20;
+    int outstanding_peak[PORTS];
+    int latency_result_max[BANKS];
+    int latency_inv_max[BANKS];
+    int latency_other_max;
+    bit latency_exact;
+
+    function new(realtime clock_period);
+      model = new();
+      period = clock_period;
+      tag_base = 16'($urandom);
+      foreach (busy_any[s]) begin
+        busy_any[s] = 0;
+        busy_own[s] = 0;
+        own_waiting[s] = 0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        waiting_set[p] = -1;
+        last_accept_time[p] = -1.0;
+        tag_count[p] = 0;
+        presented[p] = null;
+        result_hold[p] = 0;
+        result_low_percent[p] = 0;
+        accepted[p] = 0;
+        outstanding_peak[p] = 0;
+      end
+      foreach (evict_sequence[b])
+        evict_sequence[b] = 0;
+      foreach (live_probe[n])
+        live_probe[n] = null;
+      probes_waiting = 0;
+      probes_waiting_peak = 0;
+      next_probe = 0;
+      last_probe_accept = 0;
+      ways_known = 0;
+      inv_hold = 0;
+      inv_low_percent = 0;
+      results_seen = 0;
+      messages_seen = 0;
+      latency_exact = 0;
+      foreach (latency_result_max[b]) begin
+        latency_result_max[b] = -1;
+        latency_inv_max[b] = -1;
+      end
+      latency_other_max = -1;
+    endfunction
+
+    // requests
+    function gfd_request send(int port, bit [55:0] address, bit [11:0] spid, bit [3:0] opcode, int idle = 0, int race = 0);
+      gfd_request r = new();
+      r.id = next_id++;
+      r.port = port;
+      r.address = address;
+      r.spid = spid;
+      r.opcode = opcode;
+      r.tag = tag_base ^ {2'(port), 14'(tag_count[port]++)};
+      r.idle = idle;
+      r.race = race;
+      if (race > 0)
+        races[race - 1].requests.push_back(r);
+      send_queue[port].push_back(r);
+      return r;
+    endfunction
+
+    function int pending_sends();
+      int n = 0;
+      for (int p = 0; p < PORTS; p++)
+        n += send_queue[p].size() + (presented[p] != null);
+      return n;
+    endfunction
+
+    function int outstanding();
+      int n = 0;
+      for (int p = 0; p < PORTS; p++)
+        n += expected[p].size();
+      return n;
+    endfunction
+
+    function bit idle();
+      return pending_sends() == 0 && outstanding() == 0 && expected_inv.size() == 0 && seen_inv.size() == 0;
+    endfunction
+
+    function void count(gfd_request r);
+      int s = r.set();
+      r.counted = 1;
+      busy_any[s]++;
+      if (r.opcode == OP_OWN)
+        busy_own[s]++;
+    endfunction
+
+    function void release_set(gfd_request r);
+      int s = r.set();
+      if (!r.counted)
+        return;
+      r.counted = 0;
+      busy_any[s]--;
+      if (r.opcode == OP_OWN)
+        busy_own[s]--;
+    endfunction
+
+    function bit gate_open(int port, gfd_request r);
+      int s = r.set();
+      if (r.race != 0)
+        return 1;
+      if (r.opcode == OP_OWN) begin
+        if (busy_any[s] == 0) begin
+          if (waiting_set[port] >= 0) begin
+            own_waiting[waiting_set[port]]--;
+            waiting_set[port] = -1;
+          end
+          return 1;
+        end
+        if (waiting_set[port] < 0) begin
+          own_waiting[s]++;
+          waiting_set[port] = s;
+        end
+        return 0;
+      end
+      return busy_own[s] == 0 && own_waiting[s] == 0;
+    endfunction
+
+    function gfd_request next_request(int port);
+      gfd_request r;
+      if (send_queue[port].size() == 0)
+        return null;
+      r = send_queue[port][0];
+      if (r.idle > 0) begin
+        r.idle--;
+        return null;
+      end
+      if (!gate_open(port, r))
+        return null;
+      void'(send_queue[port].pop_front());
+      if (r.race == 0)
+        count(r);
+      presented[port] = r;
+      return r;
+    endfunction
+
+    // acceptance
+    function void on_accept(int port, gfd_request r);
+      presented[port] = null;
+      if (trace)
+        $display("TRACE ACC %0d %0h %0h %0h %0h %0h", cycle, port, r.address, r.spid, r.opcode, r.tag);
+      if (core_state == 1) begin
+        release_set(r);
+        return;
+      end
+      if (core_state >= 2) begin
+        fail($sformatf("fabric port %0d accepted a request during core reset or sweep", port));
+        release_set(r);
+        return;
+      end
+      r.accept_cycle = cycle;
+      r.accept_time = $realtime;
+      last_accept_time[port] = $realtime;
+      model.decode(r);
+      expected[port].push_back(r);
+      accepted[port]++;
+      if (expected[port].size() > outstanding_peak[port])
+        outstanding_peak[port] = expected[port].size();
+      if (expected[port].size() > outstanding_limit)
+        fail($sformatf("port %0d has %0d requests without result, so its fabric port never stops", port, expected[port].size()), "outstanding requests");
+    endfunction
+
+    // results
+    function void on_result(int port, bit [39:0] dpa, bit [3:0] partition, bit [15:0] tag, bit [35:0] status);
+      gfd_request r;
+      bit [7:0] want;
+      outcome_t o;
+      bit directory;
+      int latency;
+      bit [35:0] fixed;
+
+      if (trace)
+        $display("TRACE RES %0d %0h %0h %0h %0h %0h", cycle, port, dpa, partition, tag, status);
+      if (core_state == 1)
+        return;
+      if (core_state >= 2) begin
+        fail($sformatf("result port %0d gave a result during core reset or sweep", port));
+        return;
+      end
+      if (expected[port].size() == 0) begin
+        fail($sformatf("result port %0d gave a result with no request outstanding (tag %04h status %09h)", port, tag, status));
+        return;
+      end
+      r = expected[port].pop_front();
+      results_seen++;
+      r.result_seen = 1;
+      r.result_cycle = cycle;
+      r.status = status;
+      r.low_ready_before = last_result_low;
+
+      fixed = {3'd0, r.opcode, r.spid, r.host_found ? r.host : 5'd0, 8'd0, r.code};
+      if (tag != r.tag || dpa != r.dpa || partition != r.partition || {status[32:12], status[3:0]} != {fixed[32:12], fixed[3:0]})
+        fail($sformatf("result of %s: seen tag %04h dpa %010h partition %0h code %0d host %0d spid %03h op %0d, expected tag %04h dpa %010h partition %0h code %0d host %0d spid %03h op %0d",
+                       r.text(), tag, dpa, partition, status[3:0], status[16:12], status[28:17], status[32:29],
+                       r.tag, r.dpa, r.partition, fixed[3:0], fixed[16:12], fixed[28:17], fixed[32:29]));
+
+      latency = int'(cycle - r.accept_cycle - 1);
+      if (r.host_found) begin
+        if (latency > latency_result_max[r.bank()])
+          latency_result_max[r.bank()] = latency;
+      end else if (latency > latency_other_max)
+        latency_other_max = latency;
+      if (latency_exact && latency != 10)
+        fail($sformatf("uncontended result of %s valid in cycle %0d, expected cycle 10", r.text(), latency));
+
+      check_probe_number(r);
+      if (r.race != 0) begin
+        races[r.race - 1].results++;
+        return;
+      end
+
+      want = 0;
+      directory = 0;
+      o = '{default: '0};
+      if (model.uses_directory(r)) begin
+        o = model.apply(r);
+        want = o.flags;
+        directory = 1;
+      end
+      if (status[11:4] != want)
+        fail($sformatf("result of %s (code %0d, block %08h, set %02h, bank %0d): flags %s, expected %s",
+                       r.text(), r.code, r.block(), r.set(), r.bank(), flag_names(status[11:4]), flag_names(want)),
+             $sformatf("flags %s where %s is expected for opcode %0d, code %0d", flag_names(status[11:4]), flag_names(want), r.opcode, r.code));
+
+
+      if (directory && o.evicted)
+        expect_eviction(r, o);
+      if (directory && o.probe) begin
+        expect_probe(r, o);
+      end else
+        release_set(r);
+    endfunction
+
+    // probe numbers count 0 to 7 in grant order; results show that order while every result port is ready
+    function void check_probe_number(gfd_request r);
+      int number = int'(r.status[35:33]);
+      longint since;
+      if (!(r.opcode == OP_OWN && r.shared && r.reaches_bank())) begin
+        if (number != 0)
+          fail($sformatf("result of %s has probe number %0d, expected 0", r.text(), number));
+        return;
+      end
+      since = r.accept_cycle < last_probe_accept ? r.accept_cycle : last_probe_accept;
+      if (last_result_low < since && number != next_probe)
+        fail($sformatf("result of %s has probe number %0d, expected %0d in grant order", r.text(), number, next_probe));
+      next_probe = (number + 1) % 8;
+      last_probe_accept = r.accept_cycle;
+    endfunction
+
+    function void expect_eviction(gfd_request r, outcome_t o);
+      gfd_message e = new();
+      e.kind = KIND_EVICT;
+      e.block = o.evict_block;
+      e.mask = 32'(o.evict_presence) << (4 * r.bank());
+      e.partition = o.evict_partition;
+      e.bank = r.bank();
+      e.made_index = evict_sequence[e.bank]++;
+      e.cause_accept = r.accept_cycle;
+      e.cause_result = cycle;
+      e.made_cycle = cycle;
+      evictions.push_back(e);
+      expect_message(e);
+    endfunction
+
+    function void expect_probe(gfd_request r, outcome_t o);
+      gfd_message p = new();
+      int number = int'(r.status[35:33]);
+      p.kind = o.probe_error ? KIND_PROBE_UNC : KIND_PROBE;
+      p.block = r.block();
+      p.mask = o.probe_mask;
+      p.tag = r.tag;
+      p.spid = r.spid;
+      p.host = r.host;
+      p.partition = r.partition;
+      p.made_cycle = cycle;
+      p.rfo = r;
+      r.probe = p;
+      r.probe_expected = 1;
+      if (live_probe[number] != null)
+        fail($sformatf("probe number %0d of %s is still held by %s", number, r.text(), live_probe[number].text()));
+      live_probe[number] = r;
+      probes_waiting++;
+      if (probes_waiting > probes_waiting_peak)
+        probes_waiting_peak = probes_waiting;
+      if (probes_waiting > probes_waiting_limit)
+        fail($sformatf("%0d granted reads for ownership wait for their message, more than the invalidation queue reserves", probes_waiting));
+      expect_message(p);
+    endfunction
+
+    // invalidation messages
+    function bit same_key(gfd_message e, gfd_message o);
+      if (e.kind == KIND_EVICT)
+        return o.kind == KIND_EVICT && o.block == e.block && o.partition == e.partition && o.mask == e.mask;
+      return (o.kind == KIND_PROBE || o.kind == KIND_PROBE_UNC) && o.tag == e.tag && o.spid == e.spid && o.host == e.host;
+    endfunction
+
+    function void matched(gfd_message e, gfd_message o);
+      e.seen_cycle = o.seen_cycle;
+      if (e.kind != KIND_EVICT) begin
+        gfd_request r = e.rfo;
+        if (o.kind != e.kind || o.block != e.block || o.mask != e.mask || o.partition != e.partition)
+          fail($sformatf("probe message of %s: seen %s, expected %s", r.text(), o.text(), e.text()));
+        check_probe_order(e);
+        if (e.seen_cycle - r.accept_cycle - 1 > latency_inv_max[r.bank()])
+          latency_inv_max[r.bank()] = int'(e.seen_cycle - r.accept_cycle - 1);
+        r.probe_matched = 1;
+        probes_waiting--;
+        for (int n = 0; n < 8; n++)
+          if (live_probe[n] == r)
+            live_probe[n] = null;
+        if (r.result_seen)
+          release_set(r);
+      end else
+        check_evict_order(e);
+    endfunction
+
+    function void expect_message(gfd_message e);
+      foreach (seen_inv[i])
+        if (same_key(e, seen_inv[i])) begin
+          gfd_message o = seen_inv[i];
+          seen_inv.delete(i);
+          matched(e, o);
+          return;
+        end
+      expected_inv.push_back(e);
+    endfunction
+
+    function void on_inv(bit [31:0] block, bit [31:0] mask, bit [15:0] tag, bit [11:0] spid, bit [4:0] host, bit [3:0] partition, bit [2:0] kind);
+      gfd_message o = new();
+      if (trace)
+        $display("TRACE INV %0d %0h %0h %0h %0h %0h %0h %0h", cycle, block, mask, tag, spid, host, partition, kind);
+      if (core_state == 1)
+        return;
+      if (core_state >= 2) begin
+        fail("invalidation port gave a message during core reset or sweep");
+        return;
+      end
+      messages_seen++;
+      o.kind = kind;
+      o.block = block;
+      o.mask = mask;
+      o.tag = tag;
+      o.spid = spid;
+      o.host = host;
+      o.partition = partition;
+      o.seen_cycle = cycle;
+      if (kind != KIND_PROBE && kind != KIND_EVICT && kind != KIND_PROBE_UNC) begin
+        fail($sformatf("invalidation message of unknown kind: %s", o.text()));
+        return;
+      end
+      if (kind == KIND_EVICT && (tag != 0 || spid != 0 || host != 0))
+        fail($sformatf("eviction message with nonzero tag, source ID or host: %s", o.text()));
+
+      foreach (races[g])
+        if (races[g].outcome < 0 && kind != KIND_EVICT)
+          foreach (races[g].requests[i]) begin
+            gfd_request r = races[g].requests[i];
+            if (r.opcode == OP_OWN && r.accept_cycle >= 0 && r.tag == tag && r.spid == spid && r.host == host) begin
+              races[g].messages.push_back(o);
+              return;
+            end
+          end
+
+      foreach (expected_inv[i])
+        if (same_key(expected_inv[i], o)) begin
+          gfd_message e = expected_inv[i];
+          expected_inv.delete(i);
+          matched(e, o);
+          return;
+        end
+      seen_inv.push_back(o);
+    endfunction
+
+    // evictions of one bank leave in the order the bank made them
+    function void check_evict_order(gfd_message e);
+      foreach (evictions[i]) begin
+        gfd_message x = evictions[i];
+        if (x != e && x.bank == e.bank && x.seen_cycle >= 0)
+          if ((x.made_index < e.made_index) != (x.seen_cycle < e.seen_cycle))
+            fail($sformatf("evictions of bank %0d left out of order: %s (made %0d) seen cycle %0d, %s (made %0d) seen cycle %0d",
+                           e.bank, x.text(), x.made_index, x.seen_cycle, e.text(), e.made_index, e.seen_cycle));
+      end
+    endfunction
+
+    // an eviction made before the probe reached its bank leaves before the probe's message
+    function void check_probe_order(gfd_message p);
+      gfd_request r = p.rfo;
+      foreach (evictions[i]) begin
+        gfd_message x = evictions[i];
+        bit earlier;
+        earlier = x.cause_result < r.accept_cycle || (r.low_ready_before < x.cause_accept && x.cause_result < r.result_cycle);
+        if (earlier && (x.seen_cycle < 0 || x.seen_cycle > p.seen_cycle))
+          fail($sformatf("probe message of %s left in cycle %0d ahead of an earlier eviction of bank %0d (%s, %s)",
+                         r.text(), p.seen_cycle, x.bank, x.text(),
+                         x.seen_cycle < 0 ? "not yet seen" : $sformatf("seen cycle %0d", x.seen_cycle)));
+      end
+    endfunction
+
+    // ordering alternatives for directed races: each order lists request indices, one a nibble
+    function int race_begin();
+      gfd_race g = new();
+      races.push_back(g);
+      return races.size();
+    endfunction
+
+    function bit race_done(int id, int messages);
+      gfd_race g = races[id - 1];
+      return g.results == g.requests.size() && g.messages.size() >= messages;
+    endfunction
+
+    function bit try_order(gfd_race g, bit [31:0] order, bit commit, output string text);
+      bit ok = 1;
+      gfd_message predicted[$];
+      bit used[$];
+      text = "";
+      if (!commit)
+        model.save();
+      for (int step = 0; step < g.requests.size(); step++) begin
+        gfd_request r = g.requests[order[4 * step +: 4]];
+        outcome_t o = '{default: '0};
+        if (model.uses_directory(r))
+          o = model.apply(r);
+        text = {text, $sformatf(" [tag %04h %s]", r.tag, flag_names(o.flags))};
+        if (r.status[11:4] != o.flags)
+          ok = 0;
+        if (o.probe) begin
+          gfd_message m = new();
+          m.kind = o.probe_error ? KIND_PROBE_UNC : KIND_PROBE;
+          m.block = r.block();
+          m.mask = o.probe_mask;
+          m.tag = r.tag;
+          m.spid = r.spid;
+          m.host = r.host;
+          m.partition = r.partition;
+          predicted.push_back(m);
+          text = {text, $sformatf(" [probe mask %08h]", m.mask)};
+        end
+        if (commit && o.evicted)
+          expect_eviction(r, o);
+      end
+      if (!commit)
+        model.restore();
+      if (predicted.size() != g.messages.size())
+        ok = 0;
+      foreach (g.messages[i])
+        used.push_back(0);
+      foreach (predicted[j]) begin
+        bit found = 0;
+        foreach (g.messages[i])
+          if (!used[i] && g.messages[i].tag == predicted[j].tag && g.messages[i].host == predicted[j].host &&
+              g.messages[i].spid == predicted[j].spid && g.messages[i].kind == predicted[j].kind &&
+              g.messages[i].mask == predicted[j].mask && g.messages[i].block == predicted[j].block &&
+              g.messages[i].partition == predicted[j].partition) begin
+            used[i] = 1;
+            found = 1;
+            break;
+          end
+        if (!found)
+          ok = 0;
+      end
+      return ok;
+    endfunction
+
+    // returns the index of the allowed order that the design followed, or -1
+    function int race_resolve(int id, bit [31:0] orders[$], string name);
+      gfd_race g = races[id - 1];
+      string text;
+      string seen = "";
+      string predictions = "";
+      foreach (orders[k])
+        if (try_order(g, orders[k], 0, text)) begin
+          void'(try_order(g, orders[k], 1, text));
+          g.outcome = k;
+          return k;
+        end
+      foreach (g.requests[i])
+        seen = {seen, $sformatf(" [tag %04h %s]", g.requests[i].tag, flag_names(g.requests[i].status[11:4]))};
+      foreach (g.messages[i])
+        seen = {seen, $sformatf(" [probe mask %08h kind %0d]", g.messages[i].mask, g.messages[i].kind)};
+      foreach (orders[k]) begin
+        void'(try_order(g, orders[k], 0, text));
+        predictions = {predictions, $sformatf(" order %0d:%s", k, text)};
+      end
+      fail($sformatf("%s: the outcome is none of the allowed ones. seen:%s; allowed:%s", name, seen, predictions));
+      g.outcome = 99;
+      return -1;
+    endfunction
+
+    // back-pressure
+    function bit result_ready(int port);
+      bit low = result_hold[port] || (result_low_percent[port] > 0 && $urandom_range(99, 0) < result_low_percent[port]);
+      if (low)
+        last_result_low = cycle;
+      return !low;
+    endfunction
+
+    function bit inv_ready();
+      return !(inv_hold || (inv_low_percent > 0 && $urandom_range(99, 0) < inv_low_percent));
+    endfunction
+
+    // APB completion
+    function void on_apb(gfd_apb_op op);
+      int kind = model.register_kind(op.address);
+      bit read_only = kind == 1 || kind == 3;
+      op.done = 1;
+      op.done_cycle = cycle;
+      op.done_time = $realtime;
+      if (trace)
+        $display("TRACE APB %0d %s %0h %0h %0h", cycle, op.write ? "W" : "R", op.address, op.write ? op.wdata : op.rdata, op.slverr);
+      if (core_state == 1)
+        return;
+      if (core_state == 2) begin
+        if (!op.slverr)
+          fail($sformatf("APB %s of %04h completed without slverr during core reset", op.write ? "write" : "read", op.address));
+        if (!op.write && op.rdata != 0)
+          fail($sformatf("APB read of %04h during core reset returned %08h, expected zero", op.address, op.rdata));
+        return;
+      end
+      if (core_state == 3 || $realtime < release_time + 256 * period)
+        fail($sformatf("APB transfer to %04h completed during the initialization sweep", op.address));
+      for (int p = 0; p < PORTS; p++)
+        if (last_accept_time[p] >= 0 && last_accept_time[p] > $realtime - 5 * period)
+          fail($sformatf("fabric port %0d accepted a request %0.3f ns before the APB transfer to %04h completed",
+                         p, ($realtime - last_accept_time[p]) / 1ns, op.address));
+      if (kind == 0) begin
+        if (!op.slverr)
+          fail($sformatf("APB %s of unlisted address %04h completed without slverr", op.write ? "write" : "read", op.address));
+        return;
+      end
+      if (op.slverr) begin
+        fail($sformatf("APB %s of %04h completed with slverr", op.write ? "write" : "read", op.address));
+        return;
+      end
+      if (op.write) begin
+        if (!read_only)
+          model.write_register(op.address, op.wdata);
+        return;
+      end
+      if (kind == 1 && !ways_known) begin
+        ways_known = 1;
+        if (op.rdata[3:0] < 3 || op.rdata[3:0] > 6)
+          fail($sformatf("INFO gives %0d ways, outside 3 to 6", op.rdata[3:0]));
+        else
+          model.ways = int'(op.rdata[3:0]);
+      end
+      if (op.check) begin
+        string problem = model.check_read(op.address, op.rdata);
+        if (problem != "")
+          fail(problem);
+      end
+    endfunction
+
+    // a core reset forgets every request, message and table
+    function void core_reset_acted();
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (expected[p][i])
+          release_set(expected[p][i]);
+        expected[p].delete();
+      end
+      expected_inv.delete();
+      seen_inv.delete();
+      evictions.delete();
+      foreach (live_probe[n]) begin
+        if (live_probe[n] != null)
+          release_set(live_probe[n]);
+        live_probe[n] = null;
+      end
+      probes_waiting = 0;
+      next_probe = 0;
+      last_probe_accept = cycle;
+      model.reset();
+      core_state = 2;
+    endfunction
+
+    // stale messages and pruning, once a cycle
+    function void tick();
+      for (int i = evictions.size() - 1; i >= 0; i--)
+        if (evictions[i].seen_cycle >= 0 && evictions[i].seen_cycle + 4000 < cycle)
+          evictions.delete(i);
+      for (int i = seen_inv.size() - 1; i >= 0; i--)
+        if (seen_inv[i].seen_cycle + 4000 < cycle) begin
+          fail($sformatf("invalidation message matches nothing expected: %s (seen cycle %0d)", seen_inv[i].text(), seen_inv[i].seen_cycle));
+          seen_inv.delete(i);
+        end
+    endfunction
+
+    function void report_leftovers();
+      for (int p = 0; p < PORTS; p++)
+        foreach (expected[p][i])
+          fail($sformatf("no result for %s", expected[p][i].text()));
+      foreach (expected_inv[i])
+        fail($sformatf("expected invalidation message never left: %s (expected since cycle %0d)", expected_inv[i].text(), expected_inv[i].made_cycle));
+      foreach (seen_inv[i])
+        fail($sformatf("invalidation message matches nothing expected: %s (seen cycle %0d)", seen_inv[i].text(), seen_inv[i].seen_cycle));
+      for (int p = 0; p < PORTS; p++)
+        if (send_queue[p].size() != 0 || presented[p] != null)
+          fail($sformatf("port %0d still has %0d requests to send", p, send_queue[p].size() + (presented[p] != null)));
+    endfunction
+  endclass
+
+  gfd_scoreboard sb;
+
+endpackage
