@@ -3,7 +3,8 @@ const
   HOSTS_PER_BANK: 1;
   BLOCKS: 2;
   PROBES: 2;
-  EVICTION_SLOTS: 1;
+  EVICTION_SLOTS: 2;
+  REQUESTS: 4;
   TABLE_WRITES: 2;
   ERRORS: 1;
 
@@ -37,10 +38,6 @@ type
     phase: phase_t;
     op: op_t;
     block: block_t;
-    granted: boolean;
-    result: boolean;
-    message: boolean;
-    before: host_mask_t;
   end;
 
   probe_state_t: record
@@ -53,6 +50,7 @@ type
     mask: host_mask_t;
     uncorrectable: boolean;
     older: array[probe_t] of boolean;
+    before: host_mask_t;
   end;
 
   way_t: record
@@ -90,6 +88,7 @@ type
     block: block_t;
     mask: host_mask_t;
     uncorrectable: boolean;
+    before: host_mask_t;
   end;
 
 var
@@ -100,6 +99,7 @@ var
   output_count: 0..OUTPUT_SLOTS;
   copy: array[host_t] of array[block_t] of boolean;
   write_grant: array[host_t] of boolean;
+  requests_left: 0..REQUESTS;
   table_writes_left: 0..TABLE_WRITES;
   errors_left: 0..ERRORS;
 
@@ -225,25 +225,20 @@ end;
 procedure drop_copy(h: host_t; x: block_t);
 begin
   copy[h][x] := false;
-  for r: host_t do
-    if request[r].phase = BUSY & request[r].op = OWN & request[r].block = x then
-      request[r].before[h] := false;
-    end;
-  end;
-end;
-
-procedure complete(h: host_t);
-begin
-  if request[h].op = OWN & request[h].granted then
-    for k: host_t do
-      if k != h then
-        assert !(request[h].before[k] & copy[k][request[h].block])
-          "ownership: a host that held the block before the probe still holds it";
+  for p: probe_t do
+    if probe[p].active then
+      if probe[p].block = x then
+        probe[p].before[h] := false;
       end;
     end;
   end;
-  undefine request[h];
-  request[h].phase := IDLE;
+  if output_count > 0 then
+    for i := 0 to output_count - 1 do
+      if !output[i].eviction & output[i].block = x then
+        output[i].before[h] := false;
+      end;
+    end;
+  end;
 end;
 
 -- bank side
@@ -329,7 +324,7 @@ begin
     for l: local_t do
       h := host_of(b, l);
       if h != probe[p].host & copy[h][probe[p].block] then
-        request[probe[p].host].before[h] := true;
+        probe[p].before[h] := true;
       end;
     end;
   end;
@@ -382,9 +377,6 @@ begin
     apply_release(h);
   end;
   request[h].phase := BUSY;
-  request[h].granted := true;
-  request[h].result := true;
-  request[h].message := false;
 end;
 
 procedure accept_own(h: host_t; p: probe_t);
@@ -413,6 +405,7 @@ begin
   end;
   for k: host_t do
     probe[p].mask[k] := false;
+    probe[p].before[k] := false;
   end;
   for q: probe_t do
     if q != p then
@@ -421,12 +414,6 @@ begin
   end;
 
   request[h].phase := BUSY;
-  request[h].granted := g;
-  request[h].result := true;
-  request[h].message := g;
-  for k: host_t do
-    request[h].before[k] := false;
-  end;
 
   -- parts for the other banks, in probe order
   for c: bank_t do
@@ -534,6 +521,7 @@ begin
     m.block := probe[p].block;
     m.mask := probe[p].mask;
     m.uncorrectable := probe[p].uncorrectable;
+    m.before := probe[p].before;
     enqueue_message(m);
   else
     assert !(exists k: host_t do probe[p].mask[k] end) "denied request invalidates nothing";
@@ -622,6 +610,7 @@ startstate "reset"
     bank[b].credit := true;
   end;
   output_count := 0;
+  requests_left := REQUESTS;
   table_writes_left := TABLE_WRITES;
   errors_left := ERRORS;
 end;
@@ -630,28 +619,31 @@ end;
 
 ruleset h: host_t; x: block_t do
   rule "host reads"
-    request[h].phase = IDLE & !copy[h][x]
+    request[h].phase = IDLE & requests_left > 0 & !copy[h][x]
   ==>
   begin
+    requests_left := requests_left - 1;
     request[h].phase := PORT;
     request[h].op := READ;
     request[h].block := x;
   end;
 
   rule "host reads for ownership"
-    request[h].phase = IDLE
+    request[h].phase = IDLE & requests_left > 0
   ==>
   begin
+    requests_left := requests_left - 1;
     request[h].phase := PORT;
     request[h].op := OWN;
     request[h].block := x;
   end;
 
   rule "host releases"
-    request[h].phase = IDLE & copy[h][x]
+    request[h].phase = IDLE & requests_left > 0 & copy[h][x]
   ==>
   begin
     drop_copy(h, x);
+    requests_left := requests_left - 1;
     request[h].phase := PORT;
     request[h].op := RELEASE;
     request[h].block := x;
@@ -660,13 +652,11 @@ end;
 
 ruleset h: host_t do
   rule "result port"
-    request[h].phase = BUSY & request[h].result
+    request[h].phase = BUSY
   ==>
   begin
-    request[h].result := false;
-    if !request[h].message then
-      complete(h);
-    end;
+    undefine request[h];
+    request[h].phase := IDLE;
   end;
 end;
 
@@ -806,11 +796,12 @@ begin
       bank[m.bank].credit := true;
     end;
   else
-    assert request[m.host].phase = BUSY & request[m.host].op = OWN & request[m.host].message
-      "probe message for no read for ownership";
-    request[m.host].message := false;
-    if !request[m.host].result then
-      complete(m.host);
+    -- the result may come later, but no copy that predates the probe can come back
+    for k: host_t do
+      if k != m.host then
+        assert !(m.before[k] & copy[k][m.block])
+          "ownership: a host that held the block before the probe still holds it";
+      end;
     end;
   end;
 end;
@@ -822,5 +813,11 @@ invariant "no stale copy"
     end
   end;
 
-liveness "every probe and message drains"
-  active_probes() = 0 & output_count = 0;
+-- a run ends here once its requests are spent, so any other state without a move is a deadlock
+rule "quiescent"
+  requests_left = 0 & active_probes() = 0 & output_count = 0
+  & forall h: host_t do request[h].phase = IDLE end
+  & forall b: bank_t do bank[b].return_count = 0 end
+==>
+begin
+end;
