@@ -31,13 +31,12 @@ module gfd_arbiter #(
 
   localparam int RESULT_CREDITS = 12;
 
-  // A fill report leaving bank b in cycle v counts the way and eviction queues at the end of
-  // cycle v-1 and is registered at the top, so a decision in cycle c sees the queues of the end
-  // of cycle c-2. A slot decided in cycle c' enters its queue in pipeline cycle 9, which is
-  // cycle c'+8+HOP_STAGES, so the report misses the slots decided in cycles
-  // c-9-HOP_STAGES to c-1. The window records those directory slots, and a new one needs a
-  // free entry beyond them.
-  localparam int HOLD_WINDOW = 9 + HOP_STAGES;
+  // A slot decided in cycle c' is on the bank's slot inputs in cycle c'+1+HOP_STAGES. The bank's
+  // fill report in cycle v counts every slot that was on its inputs in cycle v-9 or earlier, and
+  // the top registers the report once, so a decision in cycle c sees the slots decided in cycle
+  // c-11-HOP_STAGES or earlier. The window records the directory slots of the ten cycles
+  // between, and a new one needs a free entry beyond them.
+  localparam int HOLD_WINDOW = 10 + HOP_STAGES;
   localparam int HW = $clog2(HOLD_WINDOW + 1);
 
   // a probe part that has waited this many cycles takes its slot ahead of requests
