@@ -262,8 +262,9 @@ Two ports on one bank
 Two reads for ownership of one block
   At most one read for ownership is granted a cycle, and probes take effect
   in every bank in grant order. The later request's mask therefore holds the
-  earlier requester, and the earlier one's mask never holds the later
-  requester. Which is first is free.
+  earlier requester. The earlier one's mask holds the later requester only
+  where that host held the block before the earlier probe reached its bank.
+  Which is first is free.
 
 A read against a probe of the same block
   Each bank applies its slots in one order. If the read comes first in its
