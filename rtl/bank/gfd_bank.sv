@@ -1,7 +1,7 @@
 module gfd_bank
   import gfd_bank_pkg::*;
 #(
-  parameter int DIR_WAYS = 4
+  parameter int DIR_WAYS = gfd_bank_pkg::DIRECTORY_WAYS
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,8 @@
 package gfd_bank_pkg;
 
+  // way count nearest the planned 22,000 cells a bank at the first synthesis
+  localparam int DIRECTORY_WAYS = 5;
+
   // directory data word, bits 32:0 of the stored word
   localparam int WORD_BITS      = 33;
   localparam int CODE_BITS      = 40;

@@ -78,7 +78,7 @@ module gfd_top (
   // every bank. Each one adds two cycles to the result latency (10 with none, limit 12).
   localparam int HOP_STAGES = 0;
   localparam int CONTEXT_STAGES = 8 + 2 * HOP_STAGES;
-  localparam int DIR_WAYS = 4;
+  localparam int DIR_WAYS = gfd_bank_pkg::DIRECTORY_WAYS;
 
   // resets
   logic       core_sync_n;
