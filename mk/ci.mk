@@ -1,0 +1,12 @@
+# the test command of the README: everything CI runs on a landing
+
+.PHONY: ci early-bank early-top
+
+ci: model-test signoff-function bank-place bank-check early-bank early-top
+	@echo "ci: all checks passed"
+
+early-bank: $(BUILD)/gfd_bank/6_place.odb
+	$(SIGNOFF) run signoff/gfd_bank.toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/gfd_bank.early
+
+early-top: $(BUILD)/gfd_top/1_synth.v
+	$(SIGNOFF) run signoff/gfd_top.toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/gfd_top.early
