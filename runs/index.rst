@@ -1,0 +1,22 @@
+Runs
+====
+
+One row for each run that decided something. WNS, TNS and hold are at the
+slow corner (SS) for setup and at SS and FF for hold, with 5% OCV, 10% on the
+fakeram macros and 30 ps of setup uncertainty. A dash means the stage had not
+run that figure. Commits name the repository state the run was made from.
+
+================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
+Run               Level    Commit    Stage reached   WNS (ps)   TNS (ns)       Hold    Overflow  DRC    Area             Record
+================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
+way-count         bank     e400650   synthesis       --         --             --      --        --     23,089 cells     :doc:`bank_way_count`
+bank-place-4w     bank     51f38f8   placement       +57.6      0              --      --        --     18,585 cells     :doc:`bank_place_trial`
+top-groute-1      top      ca6c466   global route    -659       -1,585         --      0         --     50,855 cells     :doc:`top_place_trial`
+================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
+
+.. toctree::
+   :hidden:
+
+   bank_way_count
+   bank_place_trial
+   top_place_trial
