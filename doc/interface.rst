@@ -173,7 +173,7 @@ keep their place in the port's order and have the same latency.
 Directory
 ---------
 
-Each bank has ``DIR_WAYS`` ways (4 in this release) of 256 sets. The block
+Each bank has ``DIR_WAYS`` ways (5 in this release) of 256 sets. The block
 address is ``block = dpa[39:8]``. The set is ``block[7:0] ^ block[15:8]`` and the
 tag is ``block[31:8]``, so the block address is recovered as ``{tag,
 set ^ tag[7:0]}``.
@@ -286,7 +286,8 @@ A table write against traffic
 
 Back-pressure on the result ports
   A result port held not ready stops its own fabric port once its 12 result
-  credits are used. No result is lost or reordered, and other ports go on.
+  credits are used and the three places of its port stage and decode
+  register are full, so at most 15 requests are outstanding on it. No result is lost or reordered, and other ports go on.
 
 Back-pressure on the invalidation port
   The output queue holds 16 messages. A read for ownership on a shared

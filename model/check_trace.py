@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import itertools
 import os
 import sys
@@ -9,8 +10,19 @@ from dataclasses import dataclass, field
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gfd_model as gm  # noqa: E402
 
-# Two slots whose requests were in flight within this many cycles of each
-# other may have met the directory in either order.
+# A request enters its bank (B0) three cycles after acceptance at the
+# earliest, and its result is transferred eight cycles after B0 at the
+# earliest. The replay puts each slot at the later bound, which is exact
+# unless the result waited at a result port held not ready, and the repair
+# search may move it anywhere between the two.
+SLOT_DELAY = 3
+RESULT_DELAY = 8
+
+# A probe part may wait for its bank after the requester's own slot. It is
+# taken to be done eight cycles after that slot at the latest, or, for a
+# message that came later, seven cycles before its message (B6 and the merge).
+PART_SLACK = 8
+ANSWER_DELAY = 7
 WINDOW = 16
 RESET_SLACK = 4
 APB_RESET_SLACK = 40
@@ -20,6 +32,14 @@ STATUS_WINDOW = 64
 REGION_LIMIT = 6
 SNAPSHOTS = 128
 SEARCH_BUDGET = 200
+SEARCH_TRIALS = 100000
+SWAP_LIMIT = 8
+
+# With the invalidation port held not ready, a message can wait without bound
+# and is lost when a core reset comes. Ahead of a waiting message may leave the
+# 16 places of the output queue and the evictions that each bank made before
+# its part of a probe (its eviction queue holds 12).
+LOST_BOUND = 16 + 12 * 8
 
 STATUS_REGISTERS = (gm.ERR_STATUS, gm.ERR_COUNT, gm.INJECT)
 
@@ -133,9 +153,22 @@ def parse(lines):
     return records
 
 
+def directory_ways(records):
+    """The way count from the first INFO read that completed without slverr."""
+    for record in sorted(records, key=lambda record: record.cycle):
+        if (isinstance(record, Apb) and not record.write and not record.slverr
+                and record.addr & 0xFFFC == gm.INFO):
+            ways = record.data & 0xF
+            if not gm.MIN_WAYS <= ways <= gm.MAX_WAYS:
+                raise TraceError(f"INFO read at cycle {record.cycle} gives {ways} directory ways "
+                                 f"(data {record.data:08x}), the model takes {gm.MIN_WAYS} to {gm.MAX_WAYS}")
+            return ways
+    raise TraceError("no INFO read in the trace, so the directory way count is unknown")
+
+
 # replay state
 
-@dataclass
+@dataclass(eq=False)
 class Request:
     index: int
     acc: Acc
@@ -145,7 +178,9 @@ class Request:
     lost: str = ""
     message: Inv = None
     rank: int = 0
-    probe_time: int = 0
+    key_time: int = 0
+    low: int = 0
+    high: int = 0
     own: "Slot" = None
     parts: list = field(default_factory=list)
 
@@ -161,7 +196,7 @@ class Request:
         return end
 
 
-@dataclass
+@dataclass(eq=False)
 class Slot:
     kind: str
     bank: int
@@ -170,7 +205,6 @@ class Slot:
     injection: int = 0
     outcome: gm.Lookup = None
     eviction: Inv = None
-    conflicted: bool = False
     position: int = 0
 
     @property
@@ -181,16 +215,29 @@ class Slot:
     def probe_related(self):
         return self.kind == "part" or self.request.front.probes
 
+    @property
+    def low(self):
+        return self.request.low
+
+    @property
+    def high(self):
+        if self.kind != "part":
+            return self.request.high
+        high = self.request.high + PART_SLACK
+        if self.request.message:
+            high = max(high, self.request.message.cycle - ANSWER_DELAY)
+        return high
+
     def overlaps(self, other):
-        return (self.request.start <= other.request.end
-                and other.request.start <= self.request.end)
+        return self.low <= other.high and other.low <= self.high
 
 
 class Checker:
-    def __init__(self, records, ways=gm.DIR_WAYS):
+    def __init__(self, records, ways=None):
         self.records = sorted(records, key=lambda record: record.cycle)
-        self.ways = ways
+        self.ways = gm.check_ways(ways) if ways else directory_ways(self.records)
         self.search_budget = SEARCH_BUDGET
+        self.search_trials = SEARCH_TRIALS
         self.last_cycle = self.records[-1].cycle
         self.core_windows = []
         for record in self.records:
@@ -216,6 +263,7 @@ class Checker:
             if adopted is None:
                 break
             adoptions[adopted[0]] = adopted[1:]
+        self.estimate_slots()
         self.order_probes()
         self.match_probe_messages()
         for epoch in range(len(self.core_windows) + 1):
@@ -346,6 +394,18 @@ class Checker:
         self.compared += 1
         return None
 
+    def estimate_slots(self):
+        previous = {}
+        for request in self.requests:
+            port = (request.epoch, request.acc.port)
+            low = max(request.start + SLOT_DELAY, previous.get(port, -1) + 1)
+            if request.res:
+                high = max(low, request.res.cycle - RESULT_DELAY)
+            else:
+                high = low + WINDOW
+            request.low, request.high = low, high
+            previous[port] = low
+
     # probe numbers follow the grant order, which is free among reads for
     # ownership in flight at once on different ports
 
@@ -355,7 +415,7 @@ class Checker:
                          if request.epoch == epoch and request.front.probes]
             counter = 0
             rank = 0
-            probe_time = -1
+            ordered = []
             while remaining:
                 head = remaining[0]
                 choice = 0
@@ -373,12 +433,43 @@ class Checker:
                 request = remaining.pop(choice)
                 request.front.probe = counter
                 request.rank = rank
-                probe_time = max(probe_time, request.start)
-                request.probe_time = probe_time
+                ordered.append(request)
                 counter = (counter + 1) % gm.PROBE_NUMBERS
                 rank += 1
 
+            self.order_slots(epoch, ordered)
+
+    def order_slots(self, epoch, ordered):
+        """Replay times that keep each port's order and the grant order.
+
+        Each slot starts at the latest time its window allows and is moved
+        earlier as far as a later slot of its port or a later grant needs.
+        A result that waited at a held result port has a window reaching far
+        too late, and this pulls its slot back."""
+        requests = [request for request in self.requests if request.epoch == epoch]
+        for request in requests:
+            request.key_time = request.high
+        changed = True
+        while changed:
+            changed = False
+            following = {}
+            for request in reversed(requests):
+                latest = following.get(request.acc.port)
+                if latest is not None and request.key_time > latest - 1:
+                    request.key_time = latest - 1
+                    changed = True
+                following[request.acc.port] = request.key_time
+            latest = None
+            for request in reversed(ordered):
+                if latest is not None and request.key_time > latest:
+                    request.key_time = latest
+                    changed = True
+                latest = request.key_time
+        for request in requests:
+            request.key_time = max(request.key_time, request.low)
+
     def match_probe_messages(self):
+        self.message_cycles = [record.cycle for record in self.records if isinstance(record, Inv)]
         self.probe_messages = defaultdict(deque)
         self.evictions = defaultdict(list)
         self.unexpected = []
@@ -415,53 +506,37 @@ class Checker:
     # directory replay, one bank at a time
 
     def slots_of(self, epoch, bank):
+        injections = [(cycle, data) for cycle, addr, data in self.status_writes[epoch]
+                      if addr == gm.INJECT]
         slots = []
         for request in self.requests:
             if request.epoch != epoch or not request.front.directory:
                 continue
             front = request.front
+            segment = sum(1 for cycle, _ in injections if cycle <= request.start)
+            if front.probes:
+                key = (segment, request.key_time, 1, request.rank)
+            else:
+                key = (segment, request.key_time, 0, request.acc.port)
             if front.bank == bank:
-                if front.probes:
-                    key = (request.probe_time, 1, request.rank)
-                else:
-                    key = (request.start, 0, request.acc.port)
                 slot = Slot("request", bank, key, request)
                 request.own = slot
                 slots.append(slot)
             elif front.probes:
-                slot = Slot("part", bank, (request.probe_time, 1, request.rank),
-                            request)
+                slot = Slot("part", bank, key, request)
                 request.parts.append(slot)
                 slots.append(slot)
-        for cycle, addr, data in self.status_writes[epoch]:
-            if addr != gm.INJECT:
-                continue
+        for segment, (cycle, data) in enumerate(injections, 1):
             mask = 0
             if data & 1 and (data >> 2 & 7) == bank:
                 mask = 1 << (data >> 8 & 0x3F)
                 if data & 2:
                     mask |= 1 << (data >> 16 & 0x3F)
-            slots.append(Slot("inject", bank, (cycle, -1, 0), injection=mask))
+            slots.append(Slot("inject", bank, (segment, -1, 0, 0), injection=mask))
         slots.sort(key=lambda slot: slot.key)
         for position, slot in enumerate(slots):
             slot.position = position
         return slots
-
-    def mark_conflicts(self, slots):
-        by_block = defaultdict(list)
-        for slot in slots:
-            if slot.kind != "inject":
-                by_block[slot.request.front.block].append(slot)
-        for group in by_block.values():
-            group.sort(key=lambda slot: slot.request.start)
-            for i, first in enumerate(group):
-                for second in group[i + 1:]:
-                    if second.request.start > first.request.end:
-                        break
-                    if (first.kind == "part" or second.kind == "part"
-                            or first.request.acc.port != second.request.acc.port):
-                        first.conflicted = True
-                        second.conflicted = True
 
     def evaluate(self, bank, slot, taken):
         if slot.kind == "inject":
@@ -514,13 +589,16 @@ class Checker:
         for start, _ in self.core_windows:
             if start - END_MARGIN <= request.start <= start + RESET_SLACK:
                 return True
+            if request.start < start:
+                passed = (bisect.bisect_left(self.message_cycles, start)
+                          - bisect.bisect_left(self.message_cycles, request.start))
+                return passed <= LOST_BOUND
         return False
 
     def replay_bank(self, epoch, index):
         slots = self.slots_of(epoch, index)
         if not slots:
             return
-        self.mark_conflicts(slots)
         bank = gm.Bank(index, self.ways)
         taken = {}
         snapshots = deque(maxlen=SNAPSHOTS)
@@ -528,7 +606,7 @@ class Checker:
         while position < len(slots):
             snapshots.append((position, bank.save(), dict(taken)))
             slot = slots[position]
-            if self.evaluate(bank, slot, taken) or self.search_budget <= 0:
+            if self.evaluate(bank, slot, taken) or self.search_budget <= 0 or self.search_trials <= 0:
                 position += 1
                 continue
             position = self.repair(bank, slots, position, snapshots, taken)
@@ -543,7 +621,7 @@ class Checker:
         for slot in slots[lowest:]:
             if slot.kind == "inject" or slot is target:
                 continue
-            if slot.request.start > target.request.end:
+            if slot.request.high > target.high + WINDOW:
                 break
             if not slot.overlaps(target):
                 continue
@@ -552,16 +630,19 @@ class Checker:
                 slot.request.front.opcode in (gm.READ, gm.READ_OWN))
             if same_set or may_evict:
                 region.append(slot)
-        region.sort(key=lambda slot: abs(slot.request.start - target.request.start))
+        region.sort(key=lambda slot: abs(slot.request.high - target.request.high))
         region = region[:REGION_LIMIT - 1] + [target]
         return sorted(region, key=lambda slot: slot.position)
 
     def allowed(self, order):
+        """Whether slots may meet the directory in this order: a slot put
+        ahead of one it followed must fit in an earlier cycle, since a bank
+        takes one slot a cycle."""
         for i, later in enumerate(order):
             for earlier in order[i + 1:]:
                 if earlier.position > later.position:
                     continue
-                if not earlier.overlaps(later):
+                if later.low >= earlier.high:
                     return False
                 if earlier.probe_related and later.probe_related:
                     return False
@@ -573,38 +654,152 @@ class Checker:
     def repair(self, bank, slots, failed, snapshots, taken):
         self.search_budget -= 1
         region = self.region_of(slots, failed, snapshots[0][0])
+        done = self.permute(bank, slots, region, snapshots, taken, failed)
+        for other in region if len(region) > 2 else []:
+            if done is not None:
+                break
+            if other is not slots[failed]:
+                pair = sorted([other, slots[failed]], key=lambda slot: slot.position)
+                done = self.permute(bank, slots, pair, snapshots, taken, failed)
+        if done is None:
+            done = self.permute(bank, slots, self.earlier_of(slots, failed, snapshots[0][0]),
+                                snapshots, taken, failed)
+        if done is None:
+            done = self.swap_earlier(bank, slots, failed, snapshots, taken)
+        if done is None:
+            done = failed + 1
+        else:
+            self.search_budget += 1
+
+        # the trials left their outcomes in the slots, so the order kept is
+        # replayed from the oldest state any trial started from
+        base = snapshots[0]
+        self.replay(bank, slots[base[0]:done], base, taken)
+        self.drop_snapshots(snapshots, base[0])
+        return done
+
+    def permute(self, bank, slots, region, snapshots, taken, failed):
+        """Returns where the replay goes on, or None if no order fits."""
         if len(region) < 2:
-            return failed + 1
-        last = max(slot.position for slot in region)
-        base = [snapshot for snapshot in snapshots
-                if snapshot[0] <= region[0].position][-1]
+            return None
+        last = max([slot.position for slot in region] + [failed])
+        base = self.snapshot_before(snapshots, region[0].position)
         first = base[0]
-        holes = [slot.position for slot in region]
+        before = slots[first:region[0].position]
+        span = slots[region[0].position:region[-1].position + 1]
+        after = slots[region[-1].position + 1:last + 1]
+        members = {id(slot) for slot in region}
         for order in itertools.permutations(region):
             if list(order) == region or not self.allowed(order):
                 continue
-            sequence = list(slots[first:last + 1])
-            for hole, slot in zip(holes, order):
-                sequence[hole - first] = slot
-            bank.restore(base[1])
-            trial = dict(base[2])
-            if all(self.evaluate(bank, slot, trial) for slot in sequence):
-                slots[first:last + 1] = sequence
-                for position in range(first, last + 1):
-                    slots[position].position = position
-                taken.clear()
-                taken.update(trial)
-                self.search_budget += 1
-                self.drop_snapshots(snapshots, first)
-                return last + 1
+            for arranged in self.arrangements(span, members, order):
+                self.search_trials -= 1
+                if self.search_trials <= 0:
+                    return None
+                if not self.allowed_sequence(span, arranged, members):
+                    continue
 
+                # a later slot that fails for a reason of its own gets its own repair
+                sequence = before + arranged + after
+                bad = self.replay(bank, sequence, base, taken)
+                if any(first + index <= failed or id(sequence[index]) in members for index in bad):
+                    continue
+                self.commit(slots, first, sequence, snapshots)
+                return first + bad[0] if bad else last + 1
+        return None
+
+    @staticmethod
+    def arrangements(span, members, order):
+        """The region in a new order: in the places it held, or gathered at
+        one place of its span."""
+        placed = list(span)
+        holes = [index for index, slot in enumerate(span) if id(slot) in members]
+        for hole, slot in zip(holes, order):
+            placed[hole] = slot
+        yield placed
+        others = [slot for slot in span if id(slot) not in members]
+        for place in range(len(others) + 1):
+            arranged = others[:place] + list(order) + others[place:]
+            if arranged != placed:
+                yield arranged
+
+    def allowed_sequence(self, span, arranged, members):
+        index = {id(slot): number for number, slot in enumerate(arranged)}
+        for i, moved in enumerate(span):
+            if id(moved) not in members:
+                continue
+            for j, other in enumerate(span):
+                if other is moved or (j < i and id(other) in members):
+                    continue
+                if (i < j) != (index[id(moved)] < index[id(other)]):
+                    earlier, later = (moved, other) if i < j else (other, moved)
+                    if not self.allowed([later, earlier]):
+                        return False
+        return True
+
+    def earlier_of(self, slots, failed, lowest):
+        target = slots[failed]
+        if target.kind == "inject":
+            return []
+        region = []
+        for slot in reversed(slots[lowest:failed]):
+            if slot.kind != "inject" and slot.set_index == target.set_index:
+                region.append(slot)
+                if len(region) == REGION_LIMIT - 1:
+                    break
+        return sorted(region, key=lambda slot: slot.position)
+
+    # The choice that made a slot fail can lie well before it: two slots of
+    # one set whose order was free put their blocks in each other's ways, and
+    # only a later eviction shows it.
+    def swap_earlier(self, bank, slots, failed, snapshots, taken):
+        target = slots[failed]
+        if target.kind == "inject":
+            return None
+        lowest = snapshots[0][0]
+        tried = 0
+        for i in range(failed - 1, lowest - 1, -1):
+            earlier = slots[i]
+            if earlier.kind == "inject" or earlier.set_index != target.set_index:
+                continue
+            for j in range(i + 1, failed + 1):
+                later = slots[j]
+                if later.kind == "inject" or later.set_index != earlier.set_index:
+                    continue
+                if not self.allowed([later, earlier]):
+                    break
+                self.search_trials -= 1
+                if self.search_trials <= 0:
+                    return None
+                base = self.snapshot_before(snapshots, i)
+                sequence = list(slots[base[0]:failed + 1])
+                sequence[i - base[0]], sequence[j - base[0]] = later, earlier
+                if not self.replay(bank, sequence, base, taken):
+                    self.commit(slots, base[0], sequence, snapshots)
+                    return failed + 1
+                tried += 1
+                break
+            if tried >= SWAP_LIMIT:
+                break
+        return None
+
+    @staticmethod
+    def snapshot_before(snapshots, position):
+        return [snapshot for snapshot in snapshots if snapshot[0] <= position][-1]
+
+    def replay(self, bank, sequence, base, taken):
+        """Returns the indices of the slots whose outcome the trace contradicts."""
         bank.restore(base[1])
         taken.clear()
         taken.update(base[2])
-        for slot in slots[first:last + 1]:
-            self.evaluate(bank, slot, taken)
+        return [index for index, slot in enumerate(sequence)
+                if not self.evaluate(bank, slot, taken)]
+
+    def commit(self, slots, first, sequence, snapshots):
+        slots[first:first + len(sequence)] = sequence
+        for position in range(first, first + len(sequence)):
+            slots[position].position = position
         self.drop_snapshots(snapshots, first)
-        return last + 1
 
     @staticmethod
     def drop_snapshots(snapshots, first):
@@ -624,40 +819,32 @@ class Checker:
             own = request.own.outcome if request.own else None
             expected = gm.result_of(request.acc.port, request.front, own)
             observed = request.res
-            mask = (1 << 36) - 1
-            if request.own and request.own.conflicted:
-                mask &= ~gm.DIRECTORY_FLAGS
-            if (observed.dpa, observed.partition, observed.tag, observed.status & mask) != (
-                    expected.dpa, expected.partition, expected.tag, expected.status & mask):
+            if observed.cycle < request.start + SLOT_DELAY + RESULT_DELAY:
+                self.mismatch(observed.cycle, f"result port {observed.port} tag {observed.tag:04x} "
+                                              f"valid in cycle {observed.cycle - request.start - 1}, before cycle 10")
+            if (observed.dpa, observed.partition, observed.tag, observed.status) != (
+                    expected.dpa, expected.partition, expected.tag, expected.status):
                 self.mismatch(observed.cycle,
                               f"result port {observed.port} tag {observed.tag:04x}: "
                               f"dpa {observed.dpa:010x} partition {observed.partition:x} status {observed.status:09x}, "
                               f"expected dpa {expected.dpa:010x} partition {expected.partition:x} status {expected.status:09x}")
-            if mask == (1 << 36) - 1:
-                self.compared += 1
-            else:
-                self.skipped += 1
+            self.compared += 1
 
     def compare_messages(self):
-        uncertain_sets = set()
         for request in self.requests:
             front = request.front
             slots = ([request.own] if request.own else []) + request.parts
-            conflicted = any(slot.conflicted for slot in slots)
-            if conflicted:
-                for slot in slots:
-                    uncertain_sets.add((request.epoch, slot.bank, slot.set_index))
 
             if request.own and request.own.outcome and request.own.outcome.eviction:
                 slot = request.own
                 eviction = gm.eviction_message(slot.bank, slot.outcome.eviction)
                 if slot.eviction is None:
-                    if self.unobservable(request) or slot.conflicted:
+                    if self.unobservable(request):
                         self.skipped += 1
                     else:
                         self.mismatch(request.start, f"no eviction of block {eviction.block:08x} from bank {slot.bank}")
                 else:
-                    self.compare_message(slot.eviction, eviction, slot.conflicted)
+                    self.compare_message(slot.eviction, eviction)
 
             if not (front.probes and front.granted):
                 continue
@@ -669,7 +856,7 @@ class Checker:
                 else:
                     self.mismatch(request.start, f"no probe message for block {front.block:08x} tag {front.tag:04x}")
                 continue
-            self.compare_message(request.message, expected, conflicted)
+            self.compare_message(request.message, expected)
 
         self.check_eviction_order()
 
@@ -681,48 +868,37 @@ class Checker:
                 if message.used:
                     continue
                 block, bank = key
-                epoch = self.epoch_of(message.cycle)
-                if (epoch, bank, gm.set_of(block)) in uncertain_sets:
-                    self.skipped += 1
-                else:
-                    self.mismatch(message.cycle, f"unexpected eviction of block {block:08x} from bank {bank}")
+                self.mismatch(message.cycle, f"unexpected eviction of block {block:08x} from bank {bank}")
         for queue in self.probe_messages.values():
             for message in queue:
                 self.mismatch(message.cycle, f"unexpected probe message for block {message.block:08x} tag {message.tag:04x}")
         for message in self.unexpected:
             self.mismatch(message.cycle, f"malformed invalidation message kind {message.kind} mask {message.mask:08x}")
 
-    def compare_message(self, observed, expected, conflicted):
-        exact = ("block", "tag", "spid", "host", "partition")
-        loose = ("mask", "kind")
-        names = exact if conflicted else exact + loose
+    def compare_message(self, observed, expected):
+        names = ("block", "tag", "spid", "host", "partition", "mask", "kind")
         wrong = [name for name in names
                  if getattr(observed, name) != getattr(expected, name)]
-        if observed.kind == gm.EVICT and expected.kind != gm.EVICT:
-            wrong.append("kind")
         if wrong:
             self.mismatch(observed.cycle,
                           f"invalidation block {observed.block:08x}: " + ", ".join(
                               f"{name} {getattr(observed, name):x} expected {getattr(expected, name):x}"
                               for name in wrong))
-        if conflicted:
-            self.skipped += 1
-        else:
-            self.compared += 1
+        self.compared += 1
 
     def check_eviction_order(self):
         for epoch in range(len(self.core_windows) + 1):
             for bank in range(gm.BANKS):
                 evictions = sorted(
-                    (request.end, request.own.eviction.cycle)
+                    (request.own.high, request.own.eviction.cycle)
                     for request in self.requests
                     if request.epoch == epoch and request.own and request.own.bank == bank
-                    and request.own.eviction is not None and not request.own.conflicted)
+                    and request.own.eviction is not None)
                 parts = sorted(
-                    (request.start, request.message.cycle)
+                    (slot.low, request.message.cycle)
                     for request in self.requests
                     if request.epoch == epoch and request.message is not None
-                    for slot in request.parts if slot.bank == bank)
+                    for slot in [request.own] + request.parts if slot and slot.bank == bank)
                 latest = -1
                 index = 0
                 for start, message_cycle in parts:
@@ -794,7 +970,6 @@ class Checker:
 def main(argv=None):
     parser = argparse.ArgumentParser(description="check a bench trace against the reference model")
     parser.add_argument("log", nargs="?", help="log file (default: standard input)")
-    parser.add_argument("--ways", type=int, default=gm.DIR_WAYS)
     parser.add_argument("--show", type=int, default=20, help="mismatches to print")
     args = parser.parse_args(argv)
 
@@ -804,12 +979,13 @@ def main(argv=None):
                 records = parse(handle)
         else:
             records = parse(sys.stdin)
+        checker = Checker(records)
     except (TraceError, OSError) as error:
         print(f"trace check: {error}")
         return 2
 
-    checker = Checker(records, args.ways)
     checker.run()
+    print(f"directory ways {checker.ways}, from the first INFO read")
     for text in checker.mismatches[:args.show]:
         print(f"mismatch at {text}")
     print(f"trace check: {checker.compared} compared, {checker.skipped} not compared, "

@@ -7,6 +7,8 @@ HOSTS_PER_BANK = 4
 HOSTS = BANKS * HOSTS_PER_BANK
 DECODERS = 4
 DIR_WAYS = 4
+MIN_WAYS = 3
+MAX_WAYS = 6
 SETS = 256
 GRANT_ROWS = 256
 PROBE_NUMBERS = 8
@@ -215,10 +217,16 @@ class Lookup:
         return flags
 
 
+def check_ways(ways):
+    if not MIN_WAYS <= ways <= MAX_WAYS:
+        raise ValueError(f"{ways} directory ways, the model takes {MIN_WAYS} to {MAX_WAYS}")
+    return ways
+
+
 class Bank:
     def __init__(self, index, ways=DIR_WAYS):
         self.index = index
-        self.ways = ways
+        self.ways = check_ways(ways)
         self.reset()
 
     def reset(self):
@@ -481,7 +489,7 @@ def result_of(port, front, own):
 
 class Gfd:
     def __init__(self, ways=DIR_WAYS):
-        self.ways = ways
+        self.ways = check_ways(ways)
         self.banks = [Bank(index, ways) for index in range(BANKS)]
         self.reset()
 

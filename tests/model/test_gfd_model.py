@@ -14,6 +14,7 @@ import gfd_model as gm  # noqa: E402
 
 CHECKER = os.path.join(ROOT, "model", "check_trace.py")
 ALL_ONES = 0xFFFFFFFF
+WAYS = range(gm.MIN_WAYS, gm.MAX_WAYS + 1)
 
 
 def spid_of(host):
@@ -33,8 +34,12 @@ def configure(model, shared=True, partition=3, offset=0, grant=True):
     return model
 
 
-def model(**options):
-    return configure(gm.Gfd(), **options)
+def model(ways=gm.DIR_WAYS, **options):
+    return configure(gm.Gfd(ways), **options)
+
+
+def info(ways):
+    return ways | gm.BANKS << 4 | gm.HOSTS << 8
 
 
 def block_in_set(set_index, tag):
@@ -267,16 +272,17 @@ def test_read_allocates_lowest_empty_way_then_hits_without_writes():
     assert gm.Entry.unpack(g.banks[0].directory[1][0x31]).presence == 0b0110
 
 
-def test_rotating_victim_pointer_and_eviction_messages():
-    g = model(partition=6)
+@pytest.mark.parametrize("ways", WAYS)
+def test_rotating_victim_pointer_and_eviction_messages(ways):
+    g = model(ways, partition=6)
     set_index = 0x80
-    tags = range(0x100, 0x100 + gm.DIR_WAYS + 6)
+    tags = range(0x100, 0x100 + ways + 6)
     blocks = [block_in_set(set_index, tag) for tag in tags]
-    for block in blocks[:gm.DIR_WAYS]:
+    for block in blocks[:ways]:
         read(g, 17, block)
     read(g, 18, blocks[0])
     evicted = []
-    for block in blocks[gm.DIR_WAYS:]:
+    for block in blocks[ways:]:
         result, messages = read(g, 19, block)
         assert flags(result) == gm.SHR | gm.ALC | gm.EVC
         assert len(messages) == 1 and messages[0].kind == gm.EVICT
@@ -284,13 +290,11 @@ def test_rotating_victim_pointer_and_eviction_messages():
         assert (message.tag, message.spid, message.host) == (0, 0, 0)
         assert message.partition == 6
         evicted.append((message.block, message.mask))
-    victims = [blocks[:gm.DIR_WAYS][i] for i in range(gm.DIR_WAYS)]
-    victims += blocks[gm.DIR_WAYS:gm.DIR_WAYS + 2]
-    assert [block for block, _ in evicted] == victims
+    assert [block for block, _ in evicted] == blocks[:6]
     assert evicted[0][1] == 0b0110 << 16
-    assert all(mask == 0b0010 << 16 for _, mask in evicted[1:gm.DIR_WAYS])
-    assert all(mask == 0b1000 << 16 for _, mask in evicted[gm.DIR_WAYS:])
-    assert g.banks[4].pointer == len(evicted) % gm.DIR_WAYS
+    assert all(mask == 0b0010 << 16 for _, mask in evicted[1:ways])
+    assert all(mask == 0b1000 << 16 for _, mask in evicted[ways:])
+    assert g.banks[4].pointer == len(evicted) % ways
 
 
 def test_release_clears_presence_and_empties_the_entry():
@@ -320,8 +324,9 @@ def test_release_never_allocates():
 
 # probes
 
-def test_read_for_ownership_clears_every_other_holder():
-    g = model(partition=2)
+@pytest.mark.parametrize("ways", WAYS)
+def test_read_for_ownership_clears_every_other_holder(ways):
+    g = model(ways, partition=2)
     block = 0x00ABCDEF
     holders = [1, 2, 5, 14, 31]
     for host in holders:
@@ -336,7 +341,7 @@ def test_read_for_ownership_clears_every_other_holder():
     assert gm.Entry.unpack(g.banks[0].directory[0][set_index]).presence == 0b0100
     for bank in (1, 3, 7):
         assert all(g.banks[bank].directory[way][set_index] == 0
-                   for way in range(gm.DIR_WAYS))
+                   for way in range(ways))
     result, messages = read(g, 2, block, opcode=gm.READ_OWN)
     assert fields(result)["probe"] == 1
     assert messages[0].mask == 0
@@ -378,10 +383,11 @@ def test_probe_numbers_wrap_after_eight():
     assert fields(result)["probe"] == 0
 
 
-def test_eviction_by_read_for_ownership_comes_before_its_probe_message():
-    g = model()
+@pytest.mark.parametrize("ways", WAYS)
+def test_eviction_by_read_for_ownership_comes_before_its_probe_message(ways):
+    g = model(ways)
     set_index = 0x11
-    for tag in range(gm.DIR_WAYS):
+    for tag in range(ways):
         read(g, 6, block_in_set(set_index, tag))
     result, messages = read(g, 5, block_in_set(set_index, 0x80), opcode=gm.READ_OWN)
     assert flags(result) == gm.SHR | gm.ALC | gm.EVC | gm.INV
@@ -419,8 +425,9 @@ def test_injection_waits_for_a_write_in_its_own_bank():
     assert gm.decode(g.banks[5].directory[0][0x10])[0] == gm.CORRECTED
 
 
-def test_uncorrectable_word_is_excluded_until_core_reset():
-    g = model()
+@pytest.mark.parametrize("ways", WAYS)
+def test_uncorrectable_word_is_excluded_until_core_reset(ways):
+    g = model(ways)
     set_index = 0x44
     blocks = [block_in_set(set_index, tag) for tag in range(10, 20)]
     inject(g, 1, 2, 30, double=True)
@@ -431,20 +438,20 @@ def test_uncorrectable_word_is_excluded_until_core_reset():
     result, _ = read(g, 4, blocks[0])
     assert flags(result) == gm.SHR | gm.ALC | gm.UNC
     assert g.apb_read(gm.ERR_STATUS)[0] == 1 | 1 << 2 | 0 << 8 | set_index << 16
-    for block in blocks[1:gm.DIR_WAYS - 1]:
+    for block in blocks[1:ways - 1]:
         result, _ = read(g, 4, block)
         assert flags(result) == gm.SHR | gm.ALC | gm.UNC
-    result, messages = read(g, 4, blocks[gm.DIR_WAYS - 1])
+    result, messages = read(g, 4, blocks[ways - 1])
     assert flags(result) == gm.SHR | gm.ALC | gm.EVC | gm.UNC
     assert messages[0].block == blocks[0]
     assert g.banks[1].pointer == 1
-    result, messages = read(g, 4, blocks[gm.DIR_WAYS])
-    assert messages[0].block == blocks[gm.DIR_WAYS - 1]
+    result, messages = read(g, 4, blocks[ways])
+    assert messages[0].block == blocks[ways - 1]
     assert g.banks[1].pointer == 2
     assert g.banks[1].directory[0][set_index] == stored
     assert g.apb_read(gm.ERR_STATUS)[0] & 3 == 3
     count = g.apb_read(gm.ERR_COUNT)[0]
-    assert count == (gm.DIR_WAYS + 1) << 16
+    assert count == (ways + 1) << 16
 
     assert g.apb_write(gm.ERR_STATUS, 2) == 0
     assert g.apb_read(gm.ERR_STATUS)[0] & 3 == 3
@@ -458,10 +465,11 @@ def test_uncorrectable_word_is_excluded_until_core_reset():
     assert g.apb_read(gm.ERR_COUNT) == (0, 0)
 
 
-def test_every_way_uncorrectable_sets_full():
-    g = model()
+@pytest.mark.parametrize("ways", WAYS)
+def test_every_way_uncorrectable_sets_full(ways):
+    g = model(ways)
     set_index = 0x03
-    for way in range(gm.DIR_WAYS):
+    for way in range(ways):
         inject(g, 0, 0, 1, double=True)
         read(g, 1, block_in_set(set_index, way))
     result, messages = read(g, 1, block_in_set(set_index, 0x50))
@@ -510,9 +518,10 @@ def test_denied_lookup_still_reports_and_corrects():
 
 # registers
 
-def test_register_map():
-    g = gm.Gfd()
-    assert g.apb_read(gm.INFO) == (gm.DIR_WAYS | 8 << 4 | 32 << 8, 0)
+@pytest.mark.parametrize("ways", WAYS)
+def test_register_map(ways):
+    g = gm.Gfd(ways)
+    assert g.apb_read(gm.INFO) == (info(ways), 0)
     for addr in (0x0004, 0x0018, 0x0024, 0x0180, 0x01FC, 0x0240, 0x7FFC, 0x1000):
         assert g.apb_read(addr) == (0, 1)
         assert g.apb_write(addr, ALL_ONES) == 1
@@ -528,7 +537,7 @@ def test_register_map():
     g.apb_write(gm.ERR_COUNT, ALL_ONES)
     g.apb_write(gm.INFO, 0)
     assert g.apb_read(gm.ERR_COUNT) == (0, 0)
-    assert g.apb_read(gm.INFO)[0] == gm.DIR_WAYS | 8 << 4 | 32 << 8
+    assert g.apb_read(gm.INFO)[0] == info(ways)
     addr = gm.GRANT_BASE | 5 << 12 | 0x9A << 4 | 2 << 2
     g.apb_write(addr, 0x12345678)
     assert g.banks[5].grant[0x9A] == 0x12345678 << 64
@@ -570,8 +579,8 @@ def test_apb_during_core_reset_completes_with_slverr_and_changes_nothing():
 class Trace:
     """Writes the trace that a correct design would print for these steps."""
 
-    def __init__(self):
-        self.model = gm.Gfd()
+    def __init__(self, ways=gm.DIR_WAYS):
+        self.model = gm.Gfd(ways)
         self.cycle = 300
         self.lines = []
 
@@ -595,14 +604,15 @@ class Trace:
         result, messages = self.model.request(port, addr, spid, opcode, tag)
         cycle = self.cycle
         self.line(cycle, f"ACC {port:x} {addr:x} {spid:x} {opcode:x} {tag:x}")
-        self.line(cycle + 10, f"RES {port:x} {result.dpa:x} {result.partition:x} "
+        self.line(cycle + 11, f"RES {port:x} {result.dpa:x} {result.partition:x} "
                   f"{result.tag:x} {result.status:x}")
         for offset, message in enumerate(messages):
-            self.line(cycle + 11 + offset, message_text(message))
+            self.line(cycle + 12 + offset, message_text(message))
         self.cycle += gap
         return result, messages
 
     def configure(self, shared=True):
+        self.read(gm.INFO)
         for host in range(gm.HOSTS):
             self.write(gm.SOURCE_ID + 4 * host, 1 << 31 | spid_of(host))
         self.write(0x204, 0xFFF)
@@ -645,8 +655,9 @@ def traffic(trace, count=400, seed=11):
                       opcode, index & 0xFFFF, gap=5)
 
 
-def test_trace_of_the_model_passes():
-    trace = Trace()
+@pytest.mark.parametrize("ways", WAYS)
+def test_trace_of_the_model_passes(ways):
+    trace = Trace(ways)
     trace.configure()
     traffic(trace)
     trace.write(gm.INJECT, 1 | 2 << 2 | 5 << 8)
@@ -660,6 +671,57 @@ def test_trace_of_the_model_passes():
     compared, skipped, mismatches = summary(stdout)
     assert code == 0, stdout
     assert mismatches == 0 and compared > 400
+    assert f"directory ways {ways}," in stdout
+
+
+def test_checker_takes_the_way_count_from_the_first_info_read():
+    trace = Trace(5)
+    trace.configure()
+    for tag in range(8):
+        trace.request(tag % 4, block_in_set(0x3C, tag) << 8, spid_of(6), gm.READ, tag, gap=30)
+    text = trace.text()
+    code, stdout = run_checker(text)
+    assert code == 0, stdout
+    assert "directory ways 5," in stdout
+
+    first = next(line for line in text.splitlines() if " R 0 " in line)
+    assert first.split()[-2] == f"{info(5):x}"
+    four = text.replace(first, first[:-len(f"{info(5):x} 0")] + f"{info(4):x} 0")
+    code, stdout = run_checker(four)
+    assert code == 1 and "directory ways 4," in stdout
+
+
+@pytest.mark.parametrize("value", [info(2), info(7), info(0), info(15)])
+def test_checker_refuses_a_way_count_it_cannot_model(value):
+    trace = Trace()
+    trace.configure()
+    traffic(trace, count=20)
+    text = trace.text()
+    first = next(line for line in text.splitlines() if " R 0 " in line)
+    words = first.split()
+    words[-2] = f"{value:x}"
+    code, stdout = run_checker(text.replace(first, " ".join(words)))
+    assert code == 2
+    assert f"gives {value & 0xF} directory ways" in stdout
+    assert "3 to 6" in stdout
+
+
+def test_checker_refuses_a_trace_without_an_info_read():
+    trace = Trace()
+    trace.configure()
+    traffic(trace, count=20)
+    lines = [line for line in trace.text().splitlines() if " R 0 " not in line]
+    code, stdout = run_checker("\n".join(lines) + "\n")
+    assert code == 2 and "no INFO read" in stdout
+    failed = ["TRACE APB 1 R 0 0 1"] + lines
+    code, stdout = run_checker("\n".join(failed) + "\n")
+    assert code == 2 and "no INFO read" in stdout
+
+
+def test_model_refuses_a_way_count_outside_three_to_six():
+    for ways in (2, 7):
+        with pytest.raises(ValueError):
+            gm.Gfd(ways)
 
 
 def test_checker_fails_on_one_wrong_status():
@@ -739,68 +801,219 @@ def race_lines(read_first, start):
         reader, _ = read(g, 12, block, port=1)
     later, _ = read(g, 12, block, port=1, tag=1)
     lines = [f"TRACE ACC {start} 2 {block << 8:x} {spid_of(5):x} 0 0",
-             f"TRACE RES {start + 10} 2 {first.dpa:x} 3 0 {first.status:x}",
+             f"TRACE RES {start + 11} 2 {first.dpa:x} 3 0 {first.status:x}",
              f"TRACE ACC {start + 100} 0 {block << 8:x} {spid_of(5):x} 1 9",
              f"TRACE ACC {start + 101} 1 {block << 8:x} {spid_of(12):x} 0 0",
-             f"TRACE RES {start + 110} 0 {owner.dpa:x} 3 9 {owner.status:x}",
-             f"TRACE RES {start + 111} 1 {reader.dpa:x} 3 0 {reader.status:x}",
-             "TRACE " + message_text(messages[0]).replace("INV ", f"INV {start + 113} ")]
+             f"TRACE RES {start + 111} 0 {owner.dpa:x} 3 9 {owner.status:x}",
+             f"TRACE RES {start + 112} 1 {reader.dpa:x} 3 0 {reader.status:x}",
+             "TRACE " + message_text(messages[0]).replace("INV ", f"INV {start + 114} ")]
     follow = [f"TRACE ACC {start + 300} 1 {block << 8:x} {spid_of(12):x} 0 1",
-              f"TRACE RES {start + 310} 1 {later.dpa:x} 3 1 {later.status:x}"]
+              f"TRACE RES {start + 311} 1 {later.dpa:x} 3 1 {later.status:x}"]
     return lines, follow, messages[0], later
 
 
 @pytest.mark.parametrize("read_first", [False, True])
-def test_read_against_a_probe_is_not_compared_in_either_order(read_first):
+def test_read_against_a_probe_passes_in_either_order(read_first):
     configuration = Trace()
     configuration.configure()
-    lines, follow, message, later = race_lines(read_first, configuration.cycle + 100)
+    start = configuration.cycle + 100
+    lines, follow, message, later = race_lines(read_first, start)
     assert bool(message.mask & 1 << 12) == read_first
     assert bool(later.status & gm.HIT) != read_first
     text = configuration.text() + "\n".join(lines) + "\n"
     code, stdout = run_checker(text)
     assert code == 0, stdout
-    assert summary(stdout)[1] >= 2
+    assert summary(stdout)[1:] == (0, 0)
     code, stdout = run_checker(text + "\n".join(follow) + "\n")
     assert code == 0, stdout
-    assert summary(stdout)[2] == 0
+    assert summary(stdout)[1:] == (0, 0)
+
+    _, other_follow, _, _ = race_lines(not read_first, start)
+    code, stdout = run_checker(text + "\n".join(other_follow) + "\n")
+    assert code == 1, stdout
 
 
-def test_swapped_evictions_from_two_ports_are_resolved():
-    configuration = Trace()
+@pytest.mark.parametrize("ways", WAYS)
+def test_swapped_evictions_from_two_ports_are_resolved(ways):
+    configuration = Trace(ways)
     configuration.configure()
-    g = configure(gm.Gfd())
+    g = configure(gm.Gfd(ways))
     set_index = 0x21
-    fill = [block_in_set(set_index, tag) for tag in range(gm.DIR_WAYS)]
+    fill = [block_in_set(set_index, tag) for tag in range(ways)]
     lines = []
     cycle = configuration.cycle + 100
     for block in fill:
         result, _ = read(g, 1, block)
         lines += [f"TRACE ACC {cycle} 0 {block << 8:x} {spid_of(1):x} 0 0",
-                  f"TRACE RES {cycle + 10} 0 {result.dpa:x} 3 0 {result.status:x}"]
+                  f"TRACE RES {cycle + 11} 0 {result.dpa:x} 3 0 {result.status:x}"]
         cycle += 30
     newcomers = [block_in_set(set_index, 0x70), block_in_set(0x5, 0x71)]
     later = block_in_set(0x5, 0x72)
-    for tag in range(gm.DIR_WAYS):
+    for tag in range(ways):
         read(g, 1, block_in_set(0x5, 0x100 + tag))
         lines += [f"TRACE ACC {cycle} 0 {block_in_set(0x5, 0x100 + tag) << 8:x} {spid_of(1):x} 0 0",
-                  "TRACE RES {} 0 {:x} 3 0 {:x}".format(cycle + 10, block_in_set(0x5, 0x100 + tag) << 8,
+                  "TRACE RES {} 0 {:x} 3 0 {:x}".format(cycle + 11, block_in_set(0x5, 0x100 + tag) << 8,
                                                          gm.status_word(0, gm.SHR | gm.ALC, 1, spid_of(1), 0, 0))]
         cycle += 30
-    # the design took port 1's request first, the reverse of acceptance
+    # both results leave in cycle 12, so either port may have gone first, and the design took port 1's
     second, second_messages = read(g, 2, newcomers[1])
     first, first_messages = read(g, 2, newcomers[0])
     lines += [f"TRACE ACC {cycle} 0 {newcomers[0] << 8:x} {spid_of(2):x} 0 5",
               f"TRACE ACC {cycle} 1 {newcomers[1] << 8:x} {spid_of(2):x} 0 6",
-              f"TRACE RES {cycle + 10} 0 {first.dpa:x} 3 5 {first.status:x}",
-              f"TRACE RES {cycle + 11} 1 {second.dpa:x} 3 6 {second.status:x}",
-              "TRACE " + message_text(second_messages[0]).replace("INV ", f"INV {cycle + 11} "),
-              "TRACE " + message_text(first_messages[0]).replace("INV ", f"INV {cycle + 12} "),
-              f"TRACE APB {cycle + 300} R 0 {gm.DIR_WAYS | 8 << 4 | 32 << 8:x} 0"]
+              f"TRACE RES {cycle + 12} 0 {first.dpa:x} 3 5 {first.status:x}",
+              f"TRACE RES {cycle + 12} 1 {second.dpa:x} 3 6 {second.status:x}",
+              "TRACE " + message_text(second_messages[0]).replace("INV ", f"INV {cycle + 13} "),
+              "TRACE " + message_text(first_messages[0]).replace("INV ", f"INV {cycle + 14} "),
+              f"TRACE APB {cycle + 300} R 0 {info(ways):x} 0"]
     assert first_messages[0].block == fill[1]
     code, stdout = run_checker(configuration.text() + "\n".join(lines) + "\n")
     assert code == 0, stdout
     assert summary(stdout)[2] == 0
+
+
+def access_lines(cycle, port, host, block, opcode, tag, result, latency=11):
+    return [f"TRACE ACC {cycle} {port:x} {block << 8:x} {spid_of(host):x} {opcode:x} {tag:x}",
+            f"TRACE RES {cycle + latency} {port:x} {result.dpa:x} {result.partition:x} {tag:x} {result.status:x}"]
+
+
+def inv_line(cycle, message):
+    return "TRACE " + message_text(message).replace("INV ", f"INV {cycle} ")
+
+
+def test_result_cycles_give_the_order_of_two_ports_on_one_bank():
+    configuration = Trace()
+    configuration.configure()
+    g = configure(gm.Gfd())
+    block = block_in_set(0x44, 0x9)
+    cycle = configuration.cycle + 100
+
+    # port 1 went first: its result leaves a cycle before port 0's
+    first, _ = read(g, 2, block, port=1, tag=1)
+    second, _ = read(g, 1, block, port=0, tag=2)
+    assert first.status & gm.ALC and second.status & gm.HIT
+    lines = access_lines(cycle, 0, 1, block, gm.READ, 2, second, latency=12)
+    lines += access_lines(cycle, 1, 2, block, gm.READ, 1, first, latency=11)
+    lines.append(f"TRACE APB {cycle + 200} R 0 {info(gm.DIR_WAYS):x} 0")
+    text = configuration.text() + "\n".join(lines) + "\n"
+    code, stdout = run_checker(text)
+    assert code == 0, stdout
+
+    # port 0 first would have put its slot in cycle 3 and port 1's after it
+    other = configure(gm.Gfd())
+    second, _ = read(other, 1, block, port=0, tag=2)
+    first, _ = read(other, 2, block, port=1, tag=1)
+    lines = access_lines(cycle, 0, 1, block, gm.READ, 2, second, latency=12)
+    lines += access_lines(cycle, 1, 2, block, gm.READ, 1, first, latency=11)
+    lines.append(f"TRACE APB {cycle + 200} R 0 {info(gm.DIR_WAYS):x} 0")
+    code, stdout = run_checker(configuration.text() + "\n".join(lines) + "\n")
+    assert code == 1 and "mismatch" in stdout
+
+
+def test_result_before_cycle_ten_fails():
+    trace = Trace()
+    trace.configure()
+    trace.request(0, 0x100, spid_of(3), gm.WRITE, 1, gap=40)
+    text = trace.text()
+    assert run_checker(text)[0] == 0
+    line = next(line for line in text.splitlines() if line.startswith("TRACE RES"))
+    words = line.split()
+    words[2] = str(int(words[2]) - 1)
+    code, stdout = run_checker(text.replace(line, " ".join(words)))
+    assert code == 1 and "valid in cycle 9, before cycle 10" in stdout
+
+
+def test_allocation_order_shown_only_by_a_later_eviction_is_found():
+    configuration = Trace()
+    configuration.configure()
+    g = configure(gm.Gfd())
+    set_index = 0x21
+    blocks = [block_in_set(set_index, tag) for tag in range(8)]
+    lines = []
+    cycle = configuration.cycle + 100
+    for tag in range(2):
+        result, _ = read(g, 1, blocks[tag], tag=tag)
+        lines += access_lines(cycle, 0, 1, blocks[tag], gm.READ, tag, result)
+        cycle += 30
+
+    # both results leave in cycle 12, so either port may have gone first, and the design took port 1's
+    second, _ = read(g, 2, blocks[3], port=1, tag=3)
+    first, _ = read(g, 1, blocks[2], port=0, tag=2)
+    lines += access_lines(cycle, 0, 1, blocks[2], gm.READ, 2, first, latency=12)
+    lines += access_lines(cycle, 1, 2, blocks[3], gm.READ, 3, second, latency=12)
+    cycle += 30
+    for index in range(8):
+        result, _ = read(g, 1, blocks[0], tag=0x10 + index)
+        lines += access_lines(cycle, 0, 1, blocks[0], gm.READ, 0x10 + index, result)
+        cycle += 20
+    evicted = []
+    for tag in range(4, 7):
+        result, messages = read(g, 3, blocks[tag], tag=tag)
+        lines += access_lines(cycle, 0, 3, blocks[tag], gm.READ, tag, result)
+        lines.append(inv_line(cycle + 12, messages[0]))
+        evicted.append(messages[0].block)
+        cycle += 30
+    assert evicted == [blocks[0], blocks[1], blocks[3]]
+    lines.append(f"TRACE APB {cycle + 200} R 0 {info(gm.DIR_WAYS):x} 0")
+
+    text = configuration.text() + "\n".join(lines) + "\n"
+    code, stdout = run_checker(text)
+    assert code == 0, stdout
+    assert summary(stdout)[1:] == (0, 0)
+    wrong = text.replace(f"INV {cycle - 30 + 12} {blocks[3]:x} ", f"INV {cycle - 30 + 12} {blocks[1]:x} ")
+    assert wrong != text
+    assert run_checker(wrong)[0] == 1
+
+
+def test_grant_order_pulls_back_a_read_for_ownership_held_at_its_result_port():
+    configuration = Trace()
+    configuration.configure()
+    g = configure(gm.Gfd())
+    cycle = configuration.cycle + 100
+    block = 0x3377
+    other = 0x3378
+
+    # the first result waits sixty cycles at a result port held not ready, and
+    # the read of the second block by a host of the same bank follows its grant
+    owner, owner_messages = read(g, 1, block, port=0, opcode=gm.READ_OWN, tag=1)
+    later, later_messages = read(g, 9, other, port=1, opcode=gm.READ_OWN, tag=2)
+    reader, _ = read(g, 10, other, port=2, tag=3)
+    assert later.status & gm.ALC and reader.status & gm.HIT
+    lines = access_lines(cycle, 0, 1, block, gm.READ_OWN, 1, owner, latency=70)
+    lines += access_lines(cycle + 5, 1, 9, other, gm.READ_OWN, 2, later)
+    lines += access_lines(cycle + 20, 2, 10, other, gm.READ, 3, reader)
+    lines += [inv_line(cycle + 13, owner_messages[0]), inv_line(cycle + 18, later_messages[0]),
+              f"TRACE APB {cycle + 300} R 0 {info(gm.DIR_WAYS):x} 0"]
+    text = configuration.text() + "\n".join(lines) + "\n"
+    code, stdout = run_checker(text)
+    assert code == 0, stdout
+    assert summary(stdout)[1:] == (0, 0)
+
+    wrong = text.replace(f"{reader.status:x}\n", f"{reader.status ^ gm.HIT ^ gm.ALC:x}\n")
+    assert run_checker(wrong)[0] == 1
+
+
+def lost_message_trace(passing):
+    """A granted read for ownership whose message is still queued when a core reset comes."""
+    trace = Trace()
+    trace.configure()
+    result, messages = trace.request(0, 0x4400, spid_of(3), gm.READ_OWN, 0x77, gap=20)
+    lost = "TRACE " + message_text(messages[0])
+    for index in range(passing):
+        trace.request(1, (0x500 + index) << 8, spid_of(5), gm.READ_OWN, index, gap=4)
+    trace.cycle += 100
+    lines = [line for line in trace.text().splitlines()
+             if not (line.startswith("TRACE INV") and line.split(" ", 3)[3] == lost.split(" ", 2)[2])]
+    assert len(lines) == len(trace.text().splitlines()) - 1
+    lines += [f"TRACE RST {trace.cycle} core assert", f"TRACE RST {trace.cycle + 100} core release"]
+    return "\n".join(lines) + "\n"
+
+
+def test_message_lost_in_a_core_reset_while_the_port_was_held():
+    code, stdout = run_checker(lost_message_trace(20))
+    assert code == 0, stdout
+    assert summary(stdout)[1] >= 1
+    code, stdout = run_checker(lost_message_trace(130))
+    assert code == 1 and "no probe message for block 00000044" in stdout
 
 
 def test_core_reset_drops_requests_and_answers_apb_with_slverr():
@@ -822,7 +1035,7 @@ def test_core_reset_drops_requests_and_answers_apb_with_slverr():
     assert code == 1
 
     after = text + [f"TRACE ACC {cycle + 600} 0 100 {spid_of(3):x} 2 3",
-                    f"TRACE RES {cycle + 610} 0 0 0 3 {gm.status_word(gm.NO_HOST, 0, 0, spid_of(3), 2, 0):x}"]
+                    f"TRACE RES {cycle + 611} 0 0 0 3 {gm.status_word(gm.NO_HOST, 0, 0, spid_of(3), 2, 0):x}"]
     code, stdout = run_checker("\n".join(after) + "\n")
     assert code == 0, stdout
     early = text + [f"TRACE ACC {cycle + 300} 0 100 {spid_of(3):x} 2 3"]
@@ -839,7 +1052,7 @@ def test_dropped_write_at_an_apb_reset_may_have_been_applied():
         f"TRACE RST {cycle + 30} apb release",
         f"TRACE APB {cycle + 100} R 104 80000aaa 0",
         f"TRACE ACC {cycle + 150} 0 0 aaa 2 1",
-        f"TRACE RES {cycle + 160} 0 0 3 1 {gm.status_word(0, 0, 1, 0xAAA, 2, 0):x}",
+        f"TRACE RES {cycle + 161} 0 0 3 1 {gm.status_word(0, 0, 1, 0xAAA, 2, 0):x}",
     ]) + "\n"
     code, stdout = run_checker(applied)
     assert code == 0, stdout
@@ -847,14 +1060,15 @@ def test_dropped_write_at_an_apb_reset_may_have_been_applied():
     assert run_checker(twice)[0] == 1
 
 
-def reordered_trace(seed, cycles=600):
-    """Traffic as a design may legally order it: each bank takes its slots a few
-    cycles late, ports interleave freely and probe parts wait for free slots."""
+def reordered_trace(seed, cycles=600, ways=gm.DIR_WAYS):
+    """Traffic as a design may legally order it: each bank takes one slot a
+    cycle a few cycles late, ports interleave freely, probe parts wait for free
+    slots, and each result leaves eight cycles or more after its slot."""
     generator = random.Random(seed)
-    tables = configure(gm.Gfd())
+    tables = configure(gm.Gfd(ways))
     tables.banks[5].grant = [0] * gm.GRANT_ROWS
     lines = []
-    configuration = Trace()
+    configuration = Trace(ways)
     configuration.configure()
     configuration.write(gm.GRANT_BASE | 5 << 12, 0)
     configuration.write(gm.GRANT_BASE | 5 << 12 | 4, 0)
@@ -877,6 +1091,8 @@ def reordered_trace(seed, cycles=600):
 
     counter = 0
     chains = {}
+    busy = set()
+    own_time = {}
     slots = defaultdict(list)
     for cycle, port, front, block in requests:
         if front.probes:
@@ -888,21 +1104,26 @@ def reordered_trace(seed, cycles=600):
         for bank in range(gm.BANKS):
             if bank != front.bank and not front.probes:
                 continue
-            time = cycle + 3 + generator.random() * 4
-            keys = [("port", bank, port)] if bank == front.bank else []
+            time = cycle + 3 + generator.randrange(4)
+            keys = [("port", port)] if bank == front.bank else []
             if front.probes:
                 keys.append(("probe", bank))
             for key in keys:
-                time = max(time, chains.get(key, 0) + 0.01)
+                time = max(time, chains.get(key, 0) + 1)
+            while (bank, time) in busy:
+                time += 1
+            busy.add((bank, time))
             for key in keys:
                 chains[key] = time
+            if bank == front.bank:
+                own_time[number] = time
             slots[bank].append((time, number, bank == front.bank))
 
     own = {}
     answers = defaultdict(dict)
     inv = []
     for bank in range(gm.BANKS):
-        directory = gm.Bank(bank)
+        directory = gm.Bank(bank, ways)
         for time, number, is_own in sorted(slots[bank]):
             cycle, port, front, block = requests[number]
             if is_own:
@@ -922,25 +1143,25 @@ def reordered_trace(seed, cycles=600):
     last = {}
     for number, (cycle, port, front, block) in enumerate(requests):
         result = gm.result_of(port, front, own.get(number))
-        out = max(cycle + 10, last.get(port, 0) + 1)
+        out = max(cycle + 11, own_time.get(number, 0) + 8, last.get(port, 0) + 1)
         last[port] = out
         lines.append((out, 1, f"TRACE RES {out} {port:x} {result.dpa:x} {result.partition:x} {result.tag:x} {result.status:x}"))
     out = 0
     for time, _, message in sorted(inv, key=lambda item: (item[0], item[1])):
         out = max(int(time) + 1, out + 1)
         lines.append((out, 2, "TRACE " + message_text(message).replace("INV ", f"INV {out} ")))
-    lines.append((start + cycles + 400, 3, f"TRACE APB {start + cycles + 400} R 0 {gm.DIR_WAYS | 8 << 4 | 32 << 8:x} 0"))
+    lines.append((start + cycles + 400, 3, f"TRACE APB {start + cycles + 400} R 0 {info(ways):x} 0"))
     text = configuration.text() + "\n".join(line for _, _, line in sorted(lines)) + "\n"
     return text
 
 
-@pytest.mark.parametrize("seed", [1, 2, 3])
-def test_legal_reordering_passes_and_corruption_fails(seed):
-    text = reordered_trace(seed)
+@pytest.mark.parametrize("seed,ways", [(1, 4), (2, 3), (3, 5), (4, 6)])
+def test_legal_reordering_passes_and_corruption_fails(seed, ways):
+    text = reordered_trace(seed, ways=ways)
     code, stdout = run_checker(text)
     compared, skipped, mismatches = summary(stdout)
     assert code == 0, stdout
-    assert compared > 500 and skipped > 0
+    assert compared > 1000 and mismatches == 0
 
     lines = text.splitlines()
     generator = random.Random(seed)
