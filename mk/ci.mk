@@ -2,11 +2,12 @@
 
 .PHONY: ci early-bank early-top
 
-ci: model-test signoff-function bank-place bank-check early-bank early-top
+ci: model-test signoff-function bank-place bank-check early-bank bank-views early-top
 	@echo "ci: all checks passed"
 
 early-bank: $(BUILD)/gfd_bank/6_place.odb
 	$(SIGNOFF) run signoff/gfd_bank.toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/gfd_bank.early
 
-early-top: $(BUILD)/gfd_top/1_synth.v
-	$(SIGNOFF) run signoff/gfd_top.toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/gfd_top.early
+# the bank's views let the early run judge the paths into and out of the banks
+early-top: $(BUILD)/gfd_top/1_synth.v $(VIEW_LEF) $(VIEW_LIBS)
+	$(SIGNOFF) run signoff/gfd_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/gfd_top/1_synth.v --out $(BUILD)/signoff/gfd_top.early

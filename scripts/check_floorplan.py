@@ -12,6 +12,7 @@ import odb
 
 TOP_LAYER = "M6"
 PIN_EDGE = "north"
+M4_PITCH_UM = 0.048
 PASS_THROUGH = ("BUF", "INV", "HB")
 
 
@@ -70,6 +71,19 @@ def check_utilization(block, settings, report):
         faults.append(f"utilization {utilization:.1f}% is more than {tolerance:.1f} points from {target:.1f}%")
     report.result("utilization", faults,
                   f"{utilization:.1f}% of {core_area:.0f} um2 (target {target:.0f}% +/- {tolerance:.0f})")
+
+
+def check_outline(block, settings, report):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    width, height = microns(die.dx(), dbu), microns(die.dy(), dbu)
+    aspect = max(width / height, height / width)
+    limit = float(settings["max_aspect"])
+    ways = sum(1 for inst in block.getInsts() if inst.getMaster().getName() == settings["way_master"])
+    faults = []
+    if aspect > limit:
+        faults.append(f"aspect {aspect:.2f} is over {limit:.2f}")
+    report.result("outline", faults, f"{width:.2f} x {height:.2f} um, aspect {aspect:.2f}, {ways} ways")
 
 
 def macros_of(block):
@@ -160,7 +174,8 @@ def check_macros(block, settings, report):
         if (box.xMin() < core.xMin() or box.yMin() < core.yMin()
                 or box.xMax() > core.xMax() or box.yMax() > core.yMax()):
             faults.append(f"{name} lies outside the core")
-        if box.yMin() != core.yMin():
+        # the row may stand up to one M4 pitch above the core edge, to put the pins on tracks
+        if not 0 <= box.yMin() - core.yMin() <= round(M4_PITCH_UM * dbu):
             faults.append(f"{name} does not stand on the south edge of the core")
         edge, pins = edges[name]
         if edge is None:
@@ -404,8 +419,8 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    for key in ("utilization_target", "utilization_tolerance", "macro_halo", "channel_per_pin",
-                "pin_layers", "max_routing_layer", "scan_chains"):
+    for key in ("utilization_target", "utilization_tolerance", "max_aspect", "way_master", "macro_halo",
+                "channel_per_pin", "pin_layers", "max_routing_layer", "scan_chains"):
         if key not in settings:
             raise SystemExit(f"check_floorplan: {args.settings} does not set {key}")
     db = odb.dbDatabase.create()
@@ -415,6 +430,7 @@ def main():
     tech = db.getTech()
 
     report = Report()
+    check_outline(block, settings, report)
     check_utilization(block, settings, report)
     check_keepouts(block, settings, report)
     check_macros(block, settings, report)

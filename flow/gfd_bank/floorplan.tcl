@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/gfd_bank/settings.tcl
+source $::env(FLOW_DIR)/gfd_bank/macro_row.tcl
 set_thread_count $::env(THREADS)
 
 read_physical
@@ -9,24 +10,12 @@ read_verilog $::env(BANK_NETLIST)
 link_design $design
 read_constraints $::env(BANK_SDC)
 
-# outline and rows
-set aspect [expr {max($die_width / $die_height, $die_height / $die_width)}]
-if {$aspect > 1.5} {
-  stage_fail [format "outline %.1f x %.1f um has an aspect of %.2f, over 1.5" $die_width $die_height $aspect]
-}
-set core_x1 [expr {$die_width - $core_margin}]
-set rows [expr {int(($die_height - 2 * $core_margin) / 0.27)}]
-set core_y1 [expr {$core_margin + $rows * 0.27}]
-initialize_floorplan -site $site_name \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin $core_x1 $core_y1]
-source $::env(FLOW_DIR)/common/tracks.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
 
 # scan flops
 # every plain flop takes its scan twin in place, with the same D, CLK and QN.
 # SE joins scan_en now and SI is left open for stitching after placement.
-set db [ord::get_db]
-set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
   stage_fail "no scan_en net in the netlist"
@@ -59,7 +48,9 @@ if {$left > 0} {
 }
 puts "scan flops: $swapped"
 
-# utilization estimate
+# outline
+# width from the macro row, height from the utilization target, and the
+# height raised where the aspect would pass its limit
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -71,10 +62,36 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+lassign [macro_row $core_margin] placements channels row_end
+set core_width [expr {ceil(($row_end - $core_margin + $macro_halo) / 0.054 - 1e-6) * 0.054}]
+set core_area [expr {($cell_area * $placement_growth + $macro_area) / ($utilization_target / 100.0 - $tap_share)}]
+set rows [expr {int(ceil($core_area / $core_width / 0.27))}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$rows * 0.27 + 2 * $core_margin}]
+if {$die_width > $max_aspect * $die_height} {
+  set rows [expr {int(ceil(($die_width / $max_aspect - 2 * $core_margin) / 0.27))}]
+  set die_height [expr {$rows * 0.27 + 2 * $core_margin}]
+}
+if {$die_height > $max_aspect * $die_width} {
+  stage_fail [format "the macro row is %.1f um wide and the cells need %.1f um of height" $die_width $die_height]
+}
+set die_width [expr {round($die_width * 1000) / 1000.0}]
+set die_height [expr {round($die_height * 1000) / 1000.0}]
+set core_x1 [expr {$die_width - $core_margin}]
+set core_y1 [expr {$core_margin + $rows * 0.27}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_x1 $core_y1]
+source $::env(FLOW_DIR)/common/tracks.tcl
+puts [format "outline: %d ways, macro row %.2f um, die %.3f x %.3f um, aspect %.2f" \
+  [llength [macros_of $way_master]] [expr {$row_end - $core_margin}] $die_width $die_height \
+  [expr {max($die_width / $die_height, $die_height / $die_width)}]]
+
+# utilization estimate
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / 1.0e6}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "floorplan: core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+set utilization [expr {100.0 * ($cell_area * $placement_growth + $macro_area) / $core_area + 100.0 * $tap_share}]
+puts [format "floorplan: core %.1f um2, cells %.1f um2, macros %.1f um2, utilization after repair %.1f%%" \
   $core_area $cell_area $macro_area $utilization]
 
 write_db $::env(BANK_OUT)

@@ -20,8 +20,13 @@ check_supplies
 # gets a tie cell of its own beside it, so no constant net spans the bank.
 repair_tie_fanout -separation 0.5 $tie_low_cell/L
 repair_tie_fanout -separation 0.5 $tie_high_cell/H
+# port buffers
+# every port gets a buffer of its own, so that no port drives or loads logic
+# directly and its timing does not follow the logic behind it
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 optimize_mirroring
