@@ -8,18 +8,18 @@ run. The last stage (fill, DEF, SPEF and GDS) was run by hand on the routed
 database after the fill fix below. The sign-off command then ran in full:
 ``signoff run signoff/gfd_bank.toml -j 8`` (16 min 18 s).
 
-=================================  ==============  ==========  ==============  ==================
-Figure                             place           clock tree  global route    final, extracted
-=================================  ==============  ==========  ==============  ==================
-setup WNS / TNS at SS (ps)         +51.3 (ideal)   +20.7 / 0   +0.9 / 0        -9.5 / -27.7
-hold WNS at SS (ps)                --              +10.0       +20.1           +7.3
-hold WNS / TNS at FF (ps)          --              -6.8 / -8.3 +2.3 / 0        -6.8 / -20.5
-cells                              22,813          27,766      28,101          28,101
-utilization                        54.0%           57.0%       57.2%           57.2%
-SLVT share                         2.7%            2.2%        2.2%            2.2%
-hold buffers, share of cell area   0               6.94%       7.45%           7.45%
-skew at SS / FF (ps)               --              84 / 51     88 / 56         88 / 54
-=================================  ==============  ==========  ==============  ==================
+=================================  ==============  ============  ==============  ==================
+Figure                             place           clock tree    global route    final, extracted
+=================================  ==============  ============  ==============  ==================
+setup WNS / TNS at SS (ps)         +51.3 (ideal)   +20.7 / 0     +0.9 / 0        -9.5 / -27.7
+hold WNS at SS (ps)                --              +10.0         +20.1           +7.3
+hold WNS / TNS at FF (ps)          --              -6.8 / -8.3   +2.3 / 0        -6.8 / -20.5
+cells                              22,813          27,766        28,101          28,101
+utilization                        54.0%           57.0%         57.2%           57.2%
+SLVT share                         2.7%            2.2%          2.2%            2.2%
+hold buffers, share of cell area   0               6.94%         7.45%           7.45%
+skew at SS / FF (ps)               --              84 / 51       88 / 56         88 / 54
+=================================  ==============  ============  ==============  ==================
 
 Global route had no overflow. Detailed route ended with no violation
 (11,220, 1,758, 1,320 ... 8, 2, 0) after 74 minutes at 8 threads and

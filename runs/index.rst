@@ -9,16 +9,10 @@ run that figure. Commits name the repository state the run was made from.
 ================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
 Run               Level    Commit    Stage reached   WNS (ps)   TNS (ns)       Hold    Overflow  DRC    Area             Record
 ================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
-way-count         bank     e400650   synthesis       --         --             --      --        --     23,089 cells     :doc:`bank_way_count`
-bank-place-4w     bank     51f38f8   placement       +57.6      0              --      --        --     18,585 cells     :doc:`bank_place_trial`
-top-groute-1      top      ca6c466   global route    -659       -1,585         --      0         --     50,855 cells     :doc:`top_place_trial`
-bank-route-1      bank     e400650   GDS, sign-off   -9.5       -0.028         -6.8    0         0      28,101 cells     :doc:`bank_route_1`
+way-count         bank     e400650   synthesis       --         --             --      --        --     23,089 cells     bank_way_count       
+bank-place-4w     bank     51f38f8   placement       +57.6      0              --      --        --     18,585 cells     bank_place_trial       
+top-groute-1      top      ca6c466   global route    -659       -1,585         --      0         --     50,855 cells     top_place_trial       
+bank-route-1      bank     e400650   GDS, sign-off   -9.5       -0.028         -6.8    0         0      28,101 cells     bank_route_1       
 ================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
 
-.. toctree::
-   :hidden:
-
-   bank_way_count
-   bank_place_trial
-   top_place_trial
-   bank_route_1
+Each record is the file of its name in this folder.
