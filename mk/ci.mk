@@ -2,7 +2,7 @@
 
 .PHONY: ci early-bank early-top
 
-ci: model-test signoff-function bank-place bank-check early-bank bank-views early-top
+ci: model-test trace-check signoff-function bank-place bank-check early-bank bank-views early-top
 	@echo "ci: all checks passed"
 
 early-bank: $(BUILD)/gfd_bank/6_place.odb

@@ -25,6 +25,8 @@ module gfd_fabric_driver #(
 
   always @(posedge clk) begin
     if (sb != null) begin
+      if (valid)
+        sb.offered[PORT]++;
       if (valid && ready && current != null) begin
         sb.on_accept(PORT, current);
         current = null;

@@ -18,6 +18,7 @@ package gfd_scoreboard_pkg;
     gfd_request send_queue[PORTS][$];
     gfd_request presented[PORTS];
     gfd_request expected[PORTS][$];
+    longint offered[PORTS];
     int next_id = 1;
     int tag_count[PORTS];
     bit [15:0] tag_base;
@@ -33,13 +34,18 @@ package gfd_scoreboard_pkg;
     gfd_message seen_inv[$];
     gfd_message evictions[$];
     int evict_sequence[BANKS];
-    gfd_request live_probe[8];
-    int next_probe;
-    longint last_probe_accept;
-    int probes_waiting;
+    gfd_request waiting_probes[$];
     int probes_waiting_peak;
-    int probes_waiting_limit = 9;
     gfd_race races[$];
+
+    // eight places that probes may reserve in the output queue, and the port register
+    int probes_waiting_limit = 9;
+
+    // probe numbers, and the grant orders still possible (how far each has taken every port's list)
+    gfd_request numbered[PORTS][$];
+    bit probe_orders[bit [63:0]];
+    int numbered_trimmed;
+    bit numbering_broken;
 
     // APB
     gfd_apb_op apb_queue[$];
@@ -86,15 +92,12 @@ package gfd_scoreboard_pkg;
         result_low_percent[p] = 0;
         accepted[p] = 0;
         outstanding_peak[p] = 0;
+        offered[p] = 0;
       end
       foreach (evict_sequence[b])
         evict_sequence[b] = 0;
-      foreach (live_probe[n])
-        live_probe[n] = null;
-      probes_waiting = 0;
       probes_waiting_peak = 0;
-      next_probe = 0;
-      last_probe_accept = 0;
+      restart_numbering();
       ways_known = 0;
       inv_hold = 0;
       inv_low_percent = 0;
@@ -109,7 +112,7 @@ package gfd_scoreboard_pkg;
     endfunction
 
     // requests
-    function gfd_request send(int port, bit [55:0] address, bit [11:0] spid, bit [3:0] opcode, int idle = 0, int race = 0);
+    function gfd_request send(int port, bit [55:0] address, bit [11:0] spid, bit [3:0] opcode, int idle = 0, int race = 0, bit first = 0);
       gfd_request r = new();
       r.id = next_id++;
       r.port = port;
@@ -121,8 +124,18 @@ package gfd_scoreboard_pkg;
       r.race = race;
       if (race > 0)
         races[race - 1].requests.push_back(r);
-      send_queue[port].push_back(r);
+      if (first) begin
+        stop_waiting(port);
+        send_queue[port].push_front(r);
+      end else
+        send_queue[port].push_back(r);
       return r;
+    endfunction
+
+    // a read for ownership among the dropped requests may be waiting at the gate
+    function void discard_sends(int port);
+      stop_waiting(port);
+      send_queue[port].delete();
     endfunction
 
     function int pending_sends();
@@ -161,16 +174,20 @@ package gfd_scoreboard_pkg;
         busy_own[s]--;
     endfunction
 
+    function void stop_waiting(int port);
+      if (waiting_set[port] >= 0) begin
+        own_waiting[waiting_set[port]]--;
+        waiting_set[port] = -1;
+      end
+    endfunction
+
     function bit gate_open(int port, gfd_request r);
       int s = r.set();
       if (r.race != 0)
         return 1;
       if (r.opcode == OP_OWN) begin
         if (busy_any[s] == 0) begin
-          if (waiting_set[port] >= 0) begin
-            own_waiting[waiting_set[port]]--;
-            waiting_set[port] = -1;
-          end
+          stop_waiting(port);
           return 1;
         end
         if (waiting_set[port] < 0) begin
@@ -218,6 +235,8 @@ package gfd_scoreboard_pkg;
       r.accept_time = $realtime;
       last_accept_time[port] = $realtime;
       model.decode(r);
+      if (takes_probe_number(r))
+        numbered[port].push_back(r);
       expected[port].push_back(r);
       accepted[port]++;
       if (expected[port].size() > outstanding_peak[port])
@@ -297,20 +316,141 @@ package gfd_scoreboard_pkg;
         release_set(r);
     endfunction
 
-    // probe numbers count 0 to 7 in grant order; results show that order while every result port is ready
+    function bit takes_probe_number(gfd_request r);
+      return r.opcode == OP_OWN && r.shared && r.reaches_bank();
+    endfunction
+
     function void check_probe_number(gfd_request r);
       int number = int'(r.status[35:33]);
-      longint since;
-      if (!(r.opcode == OP_OWN && r.shared && r.reaches_bank())) begin
+      if (!takes_probe_number(r)) begin
         if (number != 0)
           fail($sformatf("result of %s has probe number %0d, expected 0", r.text(), number));
         return;
       end
-      since = r.accept_cycle < last_probe_accept ? r.accept_cycle : last_probe_accept;
-      if (last_result_low < since && number != next_probe)
-        fail($sformatf("result of %s has probe number %0d, expected %0d in grant order", r.text(), number, next_probe));
-      next_probe = (number + 1) % 8;
-      last_probe_accept = r.accept_cycle;
+      follow_numbering(r);
+    endfunction
+
+    // Results of different ports may leave in another order than their grants. Each port's own
+    // order and the result and acceptance cycles bound the grant order, so every order they allow
+    // is kept until the probe numbers rule it out.
+    function void restart_numbering();
+      for (int p = 0; p < PORTS; p++)
+        numbered[p].delete();
+      probe_orders.delete();
+      probe_orders[64'd0] = 1;
+      numbered_trimmed = 0;
+      numbering_broken = 0;
+    endfunction
+
+    function int order_taken(bit [63:0] order, int port);
+      return int'(order[16 * port +: 16]);
+    endfunction
+
+    function int order_total(bit [63:0] order);
+      int n = numbered_trimmed;
+      for (int p = 0; p < PORTS; p++)
+        n += order_taken(order, p);
+      return n;
+    endfunction
+
+    function gfd_request first_untaken(bit [63:0] order, int port);
+      int i = order_taken(order, port);
+      return i < numbered[port].size() ? numbered[port][i] : null;
+    endfunction
+
+    // a request whose result left before another was accepted was granted first
+    function bit may_come_next(bit [63:0] order, int port, gfd_request r);
+      for (int q = 0; q < PORTS; q++)
+        if (q != port) begin
+          gfd_request x = first_untaken(order, q);
+          if (x != null && x.result_seen && x.result_cycle <= r.accept_cycle)
+            return 0;
+        end
+      return 1;
+    endfunction
+
+    // an order whose next known request must come before every unknown one is covered by the orders that take it
+    function bit order_settled(bit [63:0] order);
+      for (int p = 0; p < PORTS; p++) begin
+        gfd_request x = first_untaken(order, p);
+        bit first = 1;
+        if (x == null || !x.result_seen)
+          continue;
+        for (int q = 0; q < PORTS; q++)
+          if (q != p)
+            for (int i = order_taken(order, q); i < numbered[q].size(); i++)
+              if (!numbered[q][i].result_seen) begin
+                if (numbered[q][i].accept_cycle < x.result_cycle)
+                  first = 0;
+                break;
+              end
+        if (first)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    function void follow_numbering(gfd_request r);
+      bit [63:0] work[$];
+      bit reached[bit [63:0]];
+      bit kept[bit [63:0]];
+      int low[PORTS];
+      string hoped = "";
+
+      if (numbering_broken)
+        return;
+      foreach (probe_orders[order])
+        work.push_back(order);
+      while (work.size() != 0) begin
+        bit [63:0] order = work.pop_front();
+        int total;
+        if (reached.exists(order))
+          continue;
+        reached[order] = 1;
+        total = order_total(order);
+        for (int p = 0; p < PORTS; p++) begin
+          gfd_request x = first_untaken(order, p);
+          if (x != null && x.result_seen && int'(x.status[35:33]) == total % 8 && may_come_next(order, p, x))
+            work.push_back(order + (64'd1 << (16 * p)));
+        end
+      end
+
+      foreach (reached[order])
+        if (!order_settled(order))
+          kept[order] = 1;
+      if (kept.size() == 0) begin
+        foreach (probe_orders[order])
+          hoped = {hoped, $sformatf(" %0d", order_total(order) % 8)};
+        fail($sformatf("result of %s has probe number %0d, which no grant order allows (next number in the possible orders:%s)",
+                       r.text(), int'(r.status[35:33]), hoped), "probe number out of grant order");
+        numbering_broken = 1;
+        return;
+      end
+      if (kept.size() > 4096) begin
+        fail($sformatf("%0d grant orders remain possible for the probe numbers", kept.size()));
+        numbering_broken = 1;
+        return;
+      end
+
+      // drop what every order has taken
+      for (int p = 0; p < PORTS; p++)
+        low[p] = 1 << 16;
+      foreach (kept[order])
+        for (int p = 0; p < PORTS; p++)
+          if (order_taken(order, p) < low[p])
+            low[p] = order_taken(order, p);
+      probe_orders.delete();
+      foreach (kept[order]) begin
+        bit [63:0] moved = order;
+        for (int p = 0; p < PORTS; p++)
+          moved = moved - (64'(low[p]) << (16 * p));
+        probe_orders[moved] = 1;
+      end
+      for (int p = 0; p < PORTS; p++)
+        repeat (low[p]) begin
+          void'(numbered[p].pop_front());
+          numbered_trimmed++;
+        end
     endfunction
 
     function void expect_eviction(gfd_request r, outcome_t o);
@@ -330,7 +470,6 @@ package gfd_scoreboard_pkg;
 
     function void expect_probe(gfd_request r, outcome_t o);
       gfd_message p = new();
-      int number = int'(r.status[35:33]);
       p.kind = o.probe_error ? KIND_PROBE_UNC : KIND_PROBE;
       p.block = r.block();
       p.mask = o.probe_mask;
@@ -342,14 +481,11 @@ package gfd_scoreboard_pkg;
       p.rfo = r;
       r.probe = p;
       r.probe_expected = 1;
-      if (live_probe[number] != null)
-        fail($sformatf("probe number %0d of %s is still held by %s", number, r.text(), live_probe[number].text()));
-      live_probe[number] = r;
-      probes_waiting++;
-      if (probes_waiting > probes_waiting_peak)
-        probes_waiting_peak = probes_waiting;
-      if (probes_waiting > probes_waiting_limit)
-        fail($sformatf("%0d granted reads for ownership wait for their message, more than the invalidation queue reserves", probes_waiting));
+      waiting_probes.push_back(r);
+      if (waiting_probes.size() > probes_waiting_peak)
+        probes_waiting_peak = waiting_probes.size();
+      if (waiting_probes.size() > probes_waiting_limit)
+        fail($sformatf("%0d granted reads for ownership wait for their message, more than the invalidation queue reserves", waiting_probes.size()));
       expect_message(p);
     endfunction
 
@@ -370,10 +506,11 @@ package gfd_scoreboard_pkg;
         if (e.seen_cycle - r.accept_cycle - 1 > latency_inv_max[r.bank()])
           latency_inv_max[r.bank()] = int'(e.seen_cycle - r.accept_cycle - 1);
         r.probe_matched = 1;
-        probes_waiting--;
-        for (int n = 0; n < 8; n++)
-          if (live_probe[n] == r)
-            live_probe[n] = null;
+        foreach (waiting_probes[i])
+          if (waiting_probes[i] == r) begin
+            waiting_probes.delete(i);
+            break;
+          end
         if (r.result_seen)
           release_set(r);
       end else
@@ -626,14 +763,10 @@ package gfd_scoreboard_pkg;
       expected_inv.delete();
       seen_inv.delete();
       evictions.delete();
-      foreach (live_probe[n]) begin
-        if (live_probe[n] != null)
-          release_set(live_probe[n]);
-        live_probe[n] = null;
-      end
-      probes_waiting = 0;
-      next_probe = 0;
-      last_probe_accept = cycle;
+      foreach (waiting_probes[i])
+        release_set(waiting_probes[i]);
+      waiting_probes.delete();
+      restart_numbering();
       model.reset();
       core_state = 2;
     endfunction

@@ -290,6 +290,31 @@ module gfd_tb;
     return 8'((16'h2727 << shift) >> 8);
   endfunction
 
+  // hosts of a bank in region 2: the first with the read grant, the first without the write grant, the first with both
+  function automatic int region2_reader(int bank);
+    bit [7:0] g = region2_grants(bank);
+    for (int h = 0; h < 4; h++)
+      if (g[2 * h])
+        return h;
+    return 0;
+  endfunction
+
+  function automatic int region2_denied(int bank);
+    bit [7:0] g = region2_grants(bank);
+    for (int h = 0; h < 4; h++)
+      if (!g[2 * h + 1])
+        return h;
+    return 0;
+  endfunction
+
+  function automatic int region2_owner(int bank);
+    bit [7:0] g = region2_grants(bank);
+    for (int h = 0; h < 4; h++)
+      if (g[2 * h] && g[2 * h + 1])
+        return h;
+    return 0;
+  endfunction
+
   function automatic bit [31:0] grant_word(int bank);
     return {8'h00, region2_grants(bank), 8'hff, 8'hff};
   endfunction
@@ -378,6 +403,7 @@ module gfd_tb;
     int tags;
     int idle_percent;
     bit bank_per_port;
+    bit port_sets;
   } mix_t;
 
   function automatic mix_t default_mix();
@@ -401,6 +427,7 @@ module gfd_tb;
     m.tags = 12;
     m.idle_percent = 0;
     m.bank_per_port = 0;
+    m.port_sets = 0;
     return m;
   endfunction
 
@@ -420,7 +447,7 @@ module gfd_tb;
     int kind = pick(m.shared, m.private_, m.unmapped, m.out_of_pool, m.disabled);
     int operation = pick(m.read, m.own, m.write, m.release_, m.bad);
     int region = pick(40, 40, 12, 8);
-    int set = m.set_base + m.set_step * $urandom_range(m.sets - 1, 0);
+    int set = m.set_base + (m.port_sets ? port : 0) + m.set_step * $urandom_range(m.sets - 1, 0);
     int low_tag = $urandom_range(m.tags - 1, 0);
     bit [3:0] opcode;
     bit [55:0] address;
@@ -580,6 +607,8 @@ module gfd_tb;
     gfd_apb_op op;
     bit [31:0] data;
     int hosts[4] = '{0, 9, 18, 27};
+    bit [31:0] words1[4];
+    bit [31:0] words6[4];
     bring_up();
 
     // every opcode on the shared, private, partly granted and ungranted regions
@@ -623,10 +652,18 @@ module gfd_tb;
     op = apb_post(1, reg_decoder(3, DEC_LIMIT), 32'h4f);
     op = apb_post(1, reg_decoder(3, DEC_OFFSET), 32'h200 - 32'h40);
     op = apb_post(1, reg_decoder(3, DEC_CONTROL), 32'h000000c1);
+    // each word is written while the others hold both values of every bit, so the row's merge is seen
     for (int w = 0; w < 4; w++) begin
-      op = apb_post(1, reg_grant(1, 32, w), $urandom);
-      op = apb_post(1, reg_grant(6, 32, w), $urandom);
+      words1[w] = $urandom;
+      words6[w] = $urandom;
     end
+    for (int round = 0; round < 2; round++)
+      for (int w = 0; w < 4; w++) begin
+        op = apb_post(1, reg_grant(1, 32, w), round == 0 ? words1[w] : ~words1[w]);
+        op = apb_post(1, reg_grant(6, 32, w), round == 0 ? words6[w] : ~words6[w]);
+      end
+    op = apb_post(1, reg_grant(1, 32, 0), words1[0]);
+    op = apb_post(1, reg_grant(6, 32, 0), words6[0]);
     for (int w = 0; w < 4; w++) begin
       op = apb_post(0, reg_grant(1, 32, w));
       op = apb_post(0, reg_grant(6, 32, w));
@@ -682,6 +719,18 @@ module gfd_tb;
     for (int region = 0; region < 16; region += 5)
       r = sb.send(region % 4, block_address(29'h1ffffff0 + 29'(region), 11'd60, 8'd50), spid_of(region), OP_WRITE);
     drain();
+
+    // random offsets that put 8192 regions across the end of the pool or the wrap of the sum
+    for (int k = 0; k < 6; k++) begin
+      bit [28:0] base = 29'h100000 + 29'($urandom_range(29'h1fe00000, 0));
+      bit [28:0] device = 29'($urandom_range(8191, 0)) - 29'd4096;
+      register_write(reg_decoder(3, DEC_BASE), 32'(base));
+      register_write(reg_decoder(3, DEC_LIMIT), 32'(base + 29'h1fff));
+      register_write(reg_decoder(3, DEC_OFFSET), 32'(device - base));
+      for (int i = 0; i < 48; i++)
+        r = sb.send(i % 4, {base + 29'($urandom_range(13'h1fff, 0)), 27'($urandom)}, spid_of($urandom_range(31, 0)), 4'(i % 3));
+      drain();
+    end
 
     // source-ID table: lowest index wins, invalid entries never match
     register_write(reg_source_id(30), {1'b1, 19'd0, spid_of(3)});
@@ -741,6 +790,7 @@ module gfd_tb;
   task automatic test_directory();
     int ways;
     mix_t m;
+    gfd_request r;
     bring_up();
     ways = sb.model.ways;
 
@@ -789,6 +839,16 @@ module gfd_tb;
       one(h % 4, h, OP_READ, d0(2, 3, 8'h99));
       one((h + 1) % 4, h, OP_OWN, d0(2, 3, 8'h99));
       one((h + 2) % 4, h, OP_RELEASE, d0(2, 3, 8'h99));
+    end
+
+    // back-to-back updates of one set, all four ports on one bank at a time
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < 24; k++)
+        for (int p = 0; p < PORTS; p++) begin
+          bit [3:0] opcode = ((k + p) % 3 == 2) ? OP_RELEASE : OP_READ;
+          r = sb.send(p, d0(k % 2, 800 + (4 * k + p) % 9, 8'he0 + 8'(b)), spid_of(4 * b + p), opcode);
+        end
+      drain();
     end
 
     // then heavy random traffic on a few sets of every bank
@@ -883,6 +943,28 @@ module gfd_tb;
     register_check(REG_ERR_STATUS);
     register_check(REG_ERR_COUNT);
 
+    // a double error in every way of every bank, with the tag's top bit as one of the two, and
+    // then a probe that meets uncorrectable words in that bank alone
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < ways; w++) begin
+        int second[10] = '{21, 22, 23, 33, 34, 35, 36, 37, 38, 39};
+        register_write(REG_INJECT, {10'd0, 6'(second[(b + w) % 10]), 2'd0, 6'd24, 3'd0, 3'(b), 2'b11});
+        one((b + w) % 4, 4 * b + w % 4, OP_READ, d0(0, 60 + w, 8'h18 + 8'(b)));
+      end
+      one(b % 4, 4 * b, OP_READ, d0(0, 70, 8'h18 + 8'(b)));
+      one((b + 1) % 4, 4 * ((b + 1) % 8) + 1, OP_OWN, d0(0, 71, 8'h18 + 8'(b)));
+    end
+    register_check(REG_ERR_STATUS);
+    register_check(REG_ERR_COUNT);
+
+    // rewriting INJECT with bit 0 clear leaves the armed injection as it was
+    register_write(REG_INJECT, {10'd0, 6'd17, 2'd0, 6'd5, 3'd0, 3'd3, 2'b11});
+    register_write(REG_INJECT, {10'd0, 6'd0, 2'd0, 6'd0, 3'd0, 3'd3, 2'b00});
+    register_check(REG_INJECT);
+    one(2, 13, OP_READ, d0(0, 72, 8'h20));
+    one(3, 14, OP_READ, d0(0, 72, 8'h20));
+    register_check(REG_INJECT);
+
     // a single error on an emptied word
     inject(6, 0, 12);
     one(3, 24, OP_READ, d0(0, 7, 8'h16));
@@ -893,37 +975,65 @@ module gfd_tb;
     finish_run();
   endtask
 
+  // requests on sets that no read for ownership uses, put ahead of a port's queue
+  task automatic stall_traffic(int port, int count);
+    gfd_request r;
+    bit [3:0] opcodes[3] = '{OP_READ, OP_WRITE, OP_RELEASE};
+    for (int k = 0; k < count; k++) begin
+      int host = 4 * (port + 4 * $urandom_range(1, 0)) + $urandom_range(3, 0);
+      int set = port + 4 + 8 * $urandom_range(31, 0);
+      r = sb.send(port, d0($urandom_range(3, 0), 20 + $urandom_range(5, 0), set), spid_of(host), opcodes[k % 3], 0, 0, 1);
+    end
+  endtask
+
   // R1: result ports and the invalidation port held not ready
   task automatic test_result_stall();
     mix_t m = default_mix();
     gfd_request r;
     longint accepted_before[PORTS];
-    int accepted_mid;
+    longint offered_before[PORTS];
+    longint accepted_mid;
+    longint offered_mid;
     bring_up();
+
+    // each port keeps to its own sets, so that a held read for ownership stops no other port at the bench's gate
     m.bank_per_port = 1;
-    m.sets = 48;
+    m.port_sets = 1;
+    m.sets = 32;
+    m.set_step = 8;
     m.tags = 10;
     random_traffic(2400, m);
     cycles(200);
 
     // each result port in turn; its fabric port must stop once the credits are used
     for (int p = 0; p < PORTS; p++) begin
-      for (int q = 0; q < PORTS; q++)
+      stall_traffic(p, 30);
+      for (int q = 0; q < PORTS; q++) begin
         accepted_before[q] = sb.accepted[q];
+        offered_before[q] = sb.offered[q];
+      end
       sb.result_hold[p] = 1;
       cycles(40);
-      accepted_mid = int'(sb.accepted[p]);
+      accepted_mid = sb.accepted[p];
+      offered_mid = sb.offered[p];
       cycles(40);
       sb.result_hold[p] = 0;
       if (sb.send_queue[p].size() == 0)
         fail($sformatf("fabric port %0d ran out of traffic during the hold of result port %0d", p, p));
+      else if (sb.offered[p] - offered_mid < 40)
+        fail($sformatf("fabric port %0d was offered a request in only %0d of the last 40 cycles of the hold", p, sb.offered[p] - offered_mid));
       else if (sb.accepted[p] != accepted_mid)
         fail($sformatf("fabric port %0d accepted %0d requests 40 to 80 cycles into the hold of its result port",
                        p, sb.accepted[p] - accepted_mid));
+      if (sb.expected[p].size() < 12)
+        fail($sformatf("fabric port %0d stopped with %0d results outstanding, before its 12 result credits were used",
+                       p, sb.expected[p].size()));
       for (int q = 0; q < PORTS; q++)
-        if (q != p && sb.accepted[q] == accepted_before[q])
+        if (q != p && sb.offered[q] == offered_before[q])
+          fail($sformatf("fabric port %0d was offered nothing while result port %0d was not ready", q, p));
+        else if (q != p && sb.accepted[q] == accepted_before[q])
           fail($sformatf("fabric port %0d accepted nothing while result port %0d was not ready", q, p));
-      note($sformatf("result port %0d held: at most %0d requests outstanding on its fabric port", p, sb.outstanding_peak[p]));
+      note($sformatf("result port %0d held: %0d requests outstanding on its fabric port", p, sb.expected[p].size()));
       cycles(60);
     end
 
@@ -1061,6 +1171,13 @@ module gfd_tb;
       one(3, 29, OP_READ, d0(0, 610 + gap, 8'h38 + 8'(gap)));
     end
 
+    // denied reads for ownership on all eight probe numbers leave every bank's holder in place
+    for (int b = 0; b < BANKS; b++)
+      one(b % 4, 4 * b + region2_reader(b), OP_READ, d0(2, 630, 8'h3e));
+    for (int k = 0; k < 8; k++)
+      one(k % 4, 4 * (k % 8) + region2_denied(k % 8), OP_OWN, d0(2, 630, 8'h3e));
+    one(1, 4 * 5 + region2_owner(5), OP_OWN, d0(2, 630, 8'h3e));
+
     // R6: two reads for ownership of one block in one cycle
     race_two_owners(0, 4, 8, 12, 8'h40, 0, "two reads for ownership, banks 0 and 1");
     race_two_owners(3, 31, 16, 20, 8'h41, 0, "two reads for ownership, banks 0 and 7");
@@ -1103,7 +1220,13 @@ module gfd_tb;
       end
   endtask
 
+  // the rate of one bank while all four ports keep it busy, over a window in which none runs dry
+  function automatic int window_rate(longint start_count, longint start_cycle);
+    return int'((total_accepted() - start_count) * 1000 / (cycle - start_cycle));
+  endfunction
+
   task automatic test_holds();
+    gfd_request r;
     longint start_count;
     longint start_cycle;
     int rate_hits;
@@ -1112,15 +1235,16 @@ module gfd_tb;
     int moved;
     bring_up();
 
-    // hits only: no directory writes, so no hold
+    // with only hits nothing is written, so the bank takes a slot every cycle
     hammer(2, 8, 0, 0);
     drain();
     hammer(2, 120, 0, 0);
     cycles(20);
     start_count = total_accepted();
     start_cycle = cycle;
+    cycles(300);
+    rate_hits = window_rate(start_count, start_cycle);
     drain();
-    rate_hits = int'((total_accepted() - start_count) * 1000 / (cycle - 12 - start_cycle));
 
     // every read misses and most evict
     hammer(2, 200, 1, 2000);
@@ -1135,77 +1259,85 @@ module gfd_tb;
     cycles(20);
     start_count = total_accepted();
     start_cycle = cycle;
+    cycles(300);
+    rate_after = window_rate(start_count, start_cycle);
     drain();
-    rate_after = int'((total_accepted() - start_count) * 1000 / (cycle - 12 - start_cycle));
     note($sformatf("bank 2 accepted %0d, %0d and %0d requests per 1000 cycles (hits, evictions, hits)", rate_hits, rate_evicting, rate_after));
+    if (rate_hits < 990)
+      fail($sformatf("bank 2 took %0d hits per 1000 cycles from four ports; with nothing to write it takes a slot every cycle", rate_hits));
     if (rate_evicting >= rate_hits)
       fail("the eviction-heavy stream ran as fast as hits, so no hold was seen");
-    if (rate_after * 10 < rate_hits * 9)
-      fail("the hit stream did not recover its rate after the holds");
+    if (rate_after < 990)
+      fail($sformatf("the hit stream did not recover its rate after the holds (%0d per 1000 cycles)", rate_after));
 
-    // with the invalidation port held, bank 5's eviction queue fills and the bank stops
+    // Every bank is filled one way after another, four banks at a time with one port each. Each
+    // way's write queue then fills behind the lookups and holds the bank, and the last pass evicts.
+    for (int half = 0; half < 2; half++) begin
+      for (int w = 0; w <= sb.model.ways; w++)
+        for (int set = 0; set < 32; set++)
+          for (int p = 0; p < PORTS; p++) begin
+            int bank = 4 * half + p;
+            r = sb.send(p, d0(1, 1200 + w, set), spid_of(4 * bank + (set + w) % 4), OP_READ);
+          end
+      drain(8000);
+    end
+
+    // with the invalidation port held, every bank's eviction queue fills and every bank stops
+    for (int k = 0; k < 10; k++)
+      for (int b = 0; b < BANKS; b++)
+        r = sb.send((b + k) % PORTS, d0(1, 1400 + k, 8'hb0 + 8'(k % 2)), spid_of(4 * b + k % 4), OP_READ);
+    drain();
     sb.inv_hold = 1;
-    hammer(5, 100, 1, 4000);
+    for (int k = 0; k < 24; k++)
+      for (int b = 0; b < BANKS; b++)
+        r = sb.send((b + k) % PORTS, d0(1, 1500 + k, 8'hb0 + 8'(k % 2)), spid_of(4 * b + (k / 2) % 4), OP_READ);
     cycles(200);
     start_count = total_accepted();
     cycles(100);
     moved = int'(total_accepted() - start_count);
     if (moved > 0)
-      fail($sformatf("bank 5 took %0d requests with its evictions stuck behind a held invalidation port", moved));
+      fail($sformatf("the banks took %0d requests with their evictions stuck behind a held invalidation port", moved));
     sb.inv_hold = 0;
     drain(8000);
     finish_run();
   endtask
 
+  // a table write in mid-traffic, read back while the traffic runs on
+  task automatic table_write(bit [15:0] address, bit [31:0] data, int gap);
+    register_write(address, data);
+    register_check(address);
+    cycles(gap);
+  endtask
+
   // R5: table writes of every kind in mid-traffic
   task automatic test_table_writes();
     mix_t m = default_mix();
-    gfd_apb_op op;
-    bit [31:0] data;
     bring_up();
     m.unknown_host = 6;
     m.shared = 60;
     m.private_ = 30;
     random_traffic(2500, m);
     cycles(150);
-    register_write(reg_source_id(5), {1'b1, 19'd0, spid_of(UNKNOWN_HOST)});
-    cycles(80);
-    register_write(reg_source_id(9), {1'b0, 19'd0, spid_of(9)});
-    cycles(80);
-    register_write(reg_decoder(0, DEC_OFFSET), 32'(29'h104 - D0_REGION));
-    cycles(80);
-    register_write(reg_decoder(0, DEC_LIMIT), 32'(D0_REGION + 2));
-    cycles(80);
-    register_write(reg_decoder(1, DEC_CONTROL), {24'd0, 4'h6, 4'b0011});
-    cycles(80);
-    register_write(reg_grant(2, 16, 0), 32'h00ff_00ff);
-    cycles(80);
-    register_write(reg_grant(5, 16, 1), 32'hffff_0000);
-    cycles(80);
-    register_write(reg_decoder(0, DEC_CONTROL), {24'd0, 4'h9, 4'b0011});
-    cycles(80);
-    register_write(reg_decoder(2, DEC_OFFSET), 32'h0);
-    cycles(80);
-    register_read(reg_decoder(0, DEC_LIMIT), data);
-    register_read(reg_grant(2, 16, 0), data);
-    register_read(reg_source_id(5), data);
+    table_write(reg_source_id(5), {1'b1, 19'd0, spid_of(UNKNOWN_HOST)}, 30);
+    table_write(reg_source_id(9), {1'b0, 19'd0, spid_of(9)}, 30);
+    table_write(reg_decoder(0, DEC_OFFSET), 32'(29'h104 - D0_REGION), 30);
+    table_write(reg_decoder(0, DEC_LIMIT), 32'(D0_REGION + 2), 30);
+    table_write(reg_decoder(1, DEC_CONTROL), {24'd0, 4'h6, 4'b0011}, 30);
+    table_write(reg_grant(2, 16, 0), 32'h00ff_00ff, 30);
+    table_write(reg_grant(5, 16, 1), 32'hffff_0000, 30);
+    table_write(reg_decoder(0, DEC_CONTROL), {24'd0, 4'h9, 4'b0011}, 30);
+    table_write(reg_decoder(2, DEC_OFFSET), 32'h0, 30);
     cycles(40);
-    register_write(reg_source_id(5), {1'b1, 19'd0, spid_of(5)});
-    cycles(60);
-    register_write(reg_source_id(9), {1'b1, 19'd0, spid_of(9)});
-    cycles(60);
-    register_write(reg_decoder(0, DEC_OFFSET), 32'(29'h100 - D0_REGION));
-    cycles(60);
-    register_write(reg_decoder(0, DEC_LIMIT), 32'(D0_REGION + 3));
-    cycles(60);
-    register_write(reg_decoder(1, DEC_CONTROL), {24'd0, D1_PARTITION, 4'b0001});
-    cycles(60);
-    register_write(reg_grant(2, 16, 0), grant_word(2));
-    cycles(60);
-    for (int b = 0; b < BANKS; b++) begin
-      register_write(reg_grant(b, 16, b % 2), 32'(~grant_word(b)));
-      cycles(30);
-    end
+    table_write(reg_source_id(5), {1'b1, 19'd0, spid_of(5)}, 10);
+    table_write(reg_source_id(9), {1'b1, 19'd0, spid_of(9)}, 10);
+    table_write(reg_decoder(0, DEC_OFFSET), 32'(29'h100 - D0_REGION), 10);
+    table_write(reg_decoder(0, DEC_LIMIT), 32'(D0_REGION + 3), 10);
+    table_write(reg_decoder(1, DEC_CONTROL), {24'd0, D1_PARTITION, 4'b0001}, 10);
+    table_write(reg_grant(2, 16, 0), grant_word(2), 10);
+    for (int b = 0; b < BANKS; b++)
+      table_write(reg_grant(b, 16, b % 2), 32'(~grant_word(b)), 0);
+    if (sb.pending_sends() == 0)
+      fail("the traffic ran out before the last table write");
     finish_run();
   endtask
 
@@ -1213,6 +1345,8 @@ module gfd_tb;
   task automatic test_core_reset();
     mix_t m = default_mix();
     gfd_apb_op op;
+    gfd_apb_op held;
+    bit [31:0] pattern = $urandom;
     gfd_request r;
     bring_up();
     random_traffic(1500, m);
@@ -1222,15 +1356,20 @@ module gfd_tb;
     cycles(30);
     register_write(reg_source_id(3), 32'h8000_0777);
     register_check(reg_decoder(0, DEC_BASE));
+    register_check(reg_grant(4, 16, 0));
     cycles(60);
     core_reset_release();
     #50ns;
+
+    // a grant word written while the sweep holds APB, and its complement after the second reset
+    held = apb_post(1, reg_grant(6, 77, 2), pattern);
     op = apb_post(1, reg_source_id(0), {1'b1, 19'd0, spid_of(0)});
     wait_sweep();
     apb_wait(op);
+    register_check(reg_grant(6, 77, 2));
     cycles(200);
     for (int p = 0; p < PORTS; p++)
-      sb.send_queue[p].delete();
+      sb.discard_sends(p);
     drain();
 
     // nothing was kept: tables and directory start empty
@@ -1250,10 +1389,14 @@ module gfd_tb;
     sb.inv_hold = 0;
     cycles(40);
     core_reset_release();
+    #50ns;
+    held = apb_post(1, reg_grant(6, 77, 2), ~pattern);
     wait_sweep();
+    apb_wait(held);
+    register_check(reg_grant(6, 77, 2));
     cycles(100);
     for (int p = 0; p < PORTS; p++)
-      sb.send_queue[p].delete();
+      sb.discard_sends(p);
     drain();
     setup_tables();
     random_traffic(300, m);

@@ -155,8 +155,17 @@ module gfd_bank_return (
     ret_partition <= evict_partition[evict_head];
   end
 
+  // checks start once a reset has acted, since every register starts unknown
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(evict_6 && (evict_occupancy == 4'(EVICT_DEPTH))));
       assert (!(answer_push && (answer_count == 4'(ANSWER_DEPTH))));
     end

@@ -123,8 +123,17 @@ module gfd_bank_way_queue
 
   assign search_hit = |search_match;
 
+  // checks start once a reset has acted, since every register starts unknown
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !free && (occupancy == 5'(DEPTH))));
     end
   end

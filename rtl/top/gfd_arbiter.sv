@@ -19,7 +19,7 @@ module gfd_arbiter #(
   output logic       grant       [4],
   output logic [2:0] grant_probe [4],
   output logic       slot_valid  [8],
-  output logic [6:0] slot_source [8],
+  output logic [7:0] slot_source [8],
   output logic [1:0] slot_kind   [8],
   output logic [2:0] slot_probe  [8],
   output logic       probe_alloc,
@@ -33,22 +33,24 @@ module gfd_arbiter #(
 
   // A slot decided in cycle c' is on the bank's slot inputs in cycle c'+1+HOP_STAGES. The bank's
   // fill report in cycle v counts every slot that was on its inputs in cycle v-9 or earlier, and
-  // the top registers the report once, so a decision in cycle c sees the slots decided in cycle
-  // c-11-HOP_STAGES or earlier. The window records the directory slots of the ten cycles
-  // between, and a new one needs a free entry beyond them.
+  // the top registers the report once, so the report of cycle c-1 counts the slots decided in
+  // cycle c-12-HOP_STAGES or earlier. The headroom for a decision in cycle c is worked out in
+  // cycle c-1 from that report and the window of the HOLD_WINDOW cycles c-11-HOP_STAGES to c-2,
+  // and the decision itself adds the newest slot, of cycle c-1. The older report is safe because
+  // a report grows by at most one entry over the one before. A new directory slot needs a free
+  // entry beyond all of these.
   localparam int HOLD_WINDOW = 10 + HOP_STAGES;
-  localparam int HW = $clog2(HOLD_WINDOW + 1);
+  localparam int HW = $clog2(HOLD_WINDOW + 2);
 
   // a probe part that has waited this many cycles takes its slot ahead of requests
   localparam int PART_PATIENCE = 4;
 
-  localparam logic [6:0] SOURCE_INIT    = 7'b1000000;
-  localparam logic [6:0] SOURCE_TABLE   = 7'b0100000;
-  localparam logic [6:0] SOURCE_CURRENT = 7'b0010000;
-
   logic [3:0]             credit      [4];
   logic                   credit_ok   [4];
+  logic [3:0]             credit_base [4];
   logic [HOLD_WINDOW-1:0] window      [8];
+  logic [7:0]             room_one;
+  logic [7:0]             room_two;
   logic [7:0]             directory_ok;
   logic [1:0]             round       [8];
   logic [1:0]             probe_round;
@@ -59,30 +61,58 @@ module gfd_arbiter #(
   logic [7:0]             unissued;
   logic [2:0]             requester_bank [8];
   logic [2:0]             age;
+  logic [7:0]             older_pending;
 
   logic [3:0]             to_bank;
   logic [3:0]             probe_request;
+  logic [7:0]             bank_hot    [4];
+  logic [1:0]             port_round  [4];
+  logic [3:0]             ahead       [4];
+  logic [3:0]             probe_ahead [4];
   logic [3:0]             probe_candidate;
   logic [3:0]             probe_pick;
-  logic [3:0]             eligible;
-  logic [7:0]             older_pending;
+  logic [3:0]             plain_ready;
+  logic [3:0]             plain;
+  logic [7:0]             plain_private;
+  logic [7:0]             plain_shared;
+  logic [3:0]             plain_first;
+  logic [7:0]             table_hot;
   logic [7:0]             table_here;
-  logic [7:0]             aged_part;
+  logic [7:0]             free_bank;
+  logic [7:0]             probe_open;
   logic [7:0]             blocked;
-  logic [3:0]             want        [8];
   logic [3:0]             win         [8];
+  logic [7:0]             wanted;
+  logic [7:0]             picked_here;
   logic [7:0]             taken;
+  logic [7:0]             idle_bank;
+  logic [3:0]             port_source [8];
+  logic [7:0]             current_source;
+  logic [7:0]             pick_source;
+  logic [7:0]             probe_won;
   logic [3:0]             bank_grant;
   logic                   probe_granted;
   logic [1:0]             granted_port;
   logic [2:0]             granted_bank;
+  logic [7:0]             granted_hot;
   logic                   current_active;
   logic                   bypass;
   logic [7:0]             new_parts;
   logic [7:0]             current_part;
   logic [7:0]             bypass_part;
+  logic [7:0]             part_stuck;
+  logic                   finish;
+  logic [3:0]             left_behind;
+  logic                   parts_left;
   logic [7:0]             directory_slot;
   logic                   aged;
+  logic [7:0]             queued;
+  logic [2:0]             next_queued;
+  logic [7:0]             others;
+  logic [7:0]             pending_next;
+  logic [7:0]             unissued_next;
+  logic [2:0]             issue_next;
+  logic [2:0]             age_next;
 
   // request classes
   always_comb begin
@@ -90,42 +120,86 @@ module gfd_arbiter #(
       to_bank[p]       = req_valid[p] && (req_code[p] == 3'd0);
       probe_request[p] = to_bank[p] && req_shared[p] && (req_opcode[p] == 4'd1);
       credit_ok[p]     = (credit[p] != 4'd0) || credit_return[p];
+      credit_base[p]   = credit[p] + 4'(credit_return[p]);
+      bank_hot[p]      = 8'd1 << req_bank[p];
+      port_round[p]    = round[req_bank[p]];
     end
   end
 
   // holds
+  // The window's count is kept a cycle ahead without its newest slot, which only picks between
+  // the comparisons below.
+  // checks start once a reset has acted, since every register starts unknown
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_hold
-    logic [HW-1:0] in_flight;
-    logic [4:0]    free_way;
-    logic [3:0]    free_evict;
+    logic [HW-1:0] older;
+    logic [HW-1:0] older_count;
+    logic [HW+1:0] free_way;
+    logic [HW+1:0] free_evict;
+    logic [2:0]    room;
 
     always_comb begin
-      in_flight = '0;
-      for (int i = 0; i < HOLD_WINDOW; i++) begin
-        in_flight = in_flight + HW'(window[b][i]);
+      older = '0;
+      for (int i = 0; i < HOLD_WINDOW - 1; i++) begin
+        older = older + HW'(window[b][i]);
       end
     end
 
-    assign free_way   = 5'd16 - fill_way[b];
-    assign free_evict = 4'd12 - fill_evict[b];
-    assign directory_ok[b] = (free_way > 5'(in_flight)) && (5'(free_evict) > 5'(in_flight));
+    assign free_way   = (HW+2)'(5'd16 - fill_way[b]);
+    assign free_evict = (HW+2)'(4'd12 - fill_evict[b]);
+
+    always_comb begin
+      for (int k = 0; k < 3; k++) begin
+        room[k] = (free_way > (HW+2)'(older_count) + (HW+2)'(k))
+                  && (free_evict > (HW+2)'(older_count) + (HW+2)'(k));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        older_count <= '0;
+        room_one[b] <= 1'b0;
+        room_two[b] <= 1'b0;
+      end else begin
+        older_count <= older;
+        room_one[b] <= window[b][0] ? room[1] : room[0];
+        room_two[b] <= window[b][0] ? room[2] : room[1];
+      end
+    end
+
+    assign directory_ok[b] = room_two[b] || (room_one[b] && !window[b][0]);
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen) begin
+        assert (older_count == HW'($countones(window[b][HOLD_WINDOW-1:1])))
+          else $error("hold window count out of step in bank %0d", b);
+      end
+    end
   end
 
-  // probe order
+  // bank conditions, all from registers
+  // The table bank is copied a cycle late, since it is held from before the drain until the
+  // table slot.
+  always_ff @(posedge clk) begin
+    table_hot <= 8'd1 << table_bank;
+  end
+
   assign current_active = |pending;
   assign aged = (age >= 3'(PART_PATIENCE));
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      older_pending[r] = pending[r];
-      for (int n = 0; n < 8; n++) begin
-        if (unissued[n] && (3'(n) != issue_ptr) && (requester_bank[n] != 3'(r))) begin
-          older_pending[r] = 1'b1;
-        end
-      end
-      table_here[r] = table_slot && (table_bank == 3'(r));
-      aged_part[r]  = pending[r] && aged && directory_ok[r] && !sweep && !table_here[r];
-      blocked[r]    = sweep || table_here[r] || aged_part[r];
+      table_here[r] = table_slot && table_hot[r];
+      free_bank[r]  = directory_ok[r] && !sweep && !table_here[r];
+      blocked[r]    = sweep || table_here[r] || (pending[r] && aged && directory_ok[r]);
+      probe_open[r] = free_bank[r] && !older_pending[r];
     end
   end
 
@@ -133,110 +207,130 @@ module gfd_arbiter #(
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       probe_candidate[p] = probe_request[p] && credit_ok[p] && (places != 4'd8)
-                           && !older_pending[req_bank[p]] && directory_ok[req_bank[p]]
-                           && !blocked[req_bank[p]];
+                           && ((bank_hot[p] & probe_open) != 8'd0);
     end
-    probe_pick = '0;
-    for (int i = 3; i >= 0; i--) begin
-      if (probe_candidate[2'(probe_round + 2'(i))]) begin
-        probe_pick = '0;
-        probe_pick[2'(probe_round + 2'(i))] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        probe_ahead[p][q] = (q != p) && (2'(2'(q) - probe_round) < 2'(2'(p) - probe_round));
       end
+      probe_pick[p] = probe_candidate[p] && ((probe_ahead[p] & probe_candidate) == 4'd0);
     end
   end
 
+  // the other requests do not wait for the probe pick
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      eligible[p] = to_bank[p] && credit_ok[p] && (!req_shared[p] || directory_ok[req_bank[p]])
-                    && (!probe_request[p] || probe_pick[p]);
+      plain_ready[p] = to_bank[p] && !probe_request[p] && credit_ok[p];
+      plain[p]       = plain_ready[p] && ((bank_hot[p] & ~blocked & (req_shared[p] ? directory_ok : 8'hff)) != 8'd0);
+    end
+    for (int b = 0; b < 8; b++) begin
+      plain_private[b] = 1'b0;
+      plain_shared[b]  = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (plain_ready[p] && bank_hot[p][b]) begin
+          if (req_shared[p]) begin
+            plain_shared[b] = 1'b1;
+          end else begin
+            plain_private[b] = 1'b1;
+          end
+        end
+      end
+      wanted[b] = !blocked[b] && (plain_private[b] || (plain_shared[b] && directory_ok[b]));
     end
   end
 
   // round robin in each bank
-  for (genvar b = 0; b < 8; b++) begin : g_bank
-    always_comb begin
-      for (int p = 0; p < 4; p++) begin
-        want[b][p] = eligible[p] && (req_bank[p] == 3'(b)) && !blocked[b];
+  // A request wins its bank when no request of the same bank that comes before it in the bank's
+  // rotation is in the running. The picked read for ownership joins the running late.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        ahead[p][q] = (q != p) && (req_bank[q] == req_bank[p])
+                      && (2'(2'(q) - port_round[p]) < 2'(2'(p) - port_round[p]));
       end
-      win[b] = '0;
-      for (int i = 3; i >= 0; i--) begin
-        if (want[b][2'(round[b] + 2'(i))]) begin
-          win[b] = '0;
-          win[b][2'(round[b] + 2'(i))] = 1'b1;
+      plain_first[p] = (ahead[p] & plain) == 4'd0;
+      bank_grant[p]  = plain_first[p] && (probe_pick[p] || (plain[p] && ((ahead[p] & probe_pick) == 4'd0)));
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      picked_here[b] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        win[b][p] = bank_grant[p] && bank_hot[p][b];
+        if (probe_pick[p] && bank_hot[p][b]) begin
+          picked_here[b] = 1'b1;
         end
       end
+      taken[b] = wanted[b] || picked_here[b];
     end
-    assign taken[b] = |win[b];
   end
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      bank_grant[p] = 1'b0;
-      for (int b = 0; b < 8; b++) begin
-        bank_grant[p] = bank_grant[p] | win[b][p];
-      end
       grant[p] = bank_grant[p] || (req_valid[p] && (req_code[p] != 3'd0) && credit_ok[p]);
     end
   end
 
+  // the granted read for ownership is the picked one, if it won its bank
   always_comb begin
-    probe_granted = 1'b0;
+    probe_granted = (probe_pick & bank_grant) != 4'd0;
     granted_port  = '0;
+    granted_hot   = '0;
     for (int p = 0; p < 4; p++) begin
-      if (bank_grant[p] && probe_request[p]) begin
-        probe_granted = 1'b1;
-        granted_port  = 2'(p);
+      if (probe_pick[p]) begin
+        granted_port = 2'(p);
+        granted_hot  = bank_hot[p];
       end
     end
     granted_bank = req_bank[granted_port];
   end
 
   // probe parts go to slots that no request took
-  assign bypass = probe_granted && !current_active;
+  assign bypass    = probe_granted && !current_active;
+  assign new_parts = ~granted_hot;
 
+  // A read for ownership is picked only where no older part is pending, so a bank with a pending
+  // part or a new part is taken only by the other requests.
+  assign part_stuck   = ~free_bank | wanted;
+  assign current_part = pending & ~part_stuck;
+  assign bypass_part  = bypass ? (new_parts & ~part_stuck) : 8'd0;
+  assign finish       = (pending & part_stuck) == 8'd0;
+
+  // whether a read for ownership from each port would leave parts behind, ready before the pick
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      new_parts[b]    = (granted_bank != 3'(b));
-      current_part[b] = pending[b] && directory_ok[b] && !sweep && !table_here[b] && !taken[b];
-      bypass_part[b]  = bypass && new_parts[b] && directory_ok[b] && !sweep && !table_here[b] && !taken[b];
+    for (int p = 0; p < 4; p++) begin
+      left_behind[p] = (~bank_hot[p] & part_stuck) != 8'd0;
     end
   end
 
+  assign parts_left = (probe_pick & left_behind) != 4'd0;
+
   // slots
+  // The sources are chosen ahead of the slot's valid bit. A bank that no request takes is given
+  // the current probe's part, or with no probe in issue the picked read for ownership's, and the
+  // valid bit alone says whether the part goes. The picked read for ownership has a source of
+  // its own (bit 7), which overrides the others because its select settles last.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
+      idle_bank[b] = !sweep && !table_here[b] && !wanted[b];
+      for (int p = 0; p < 4; p++) begin
+        port_source[b][p] = plain[p] && plain_first[p] && bank_hot[p][b];
+      end
+      probe_won[b]      = (win[b] & probe_pick) != 4'd0;
+      current_source[b] = idle_bank[b] && current_active;
+      pick_source[b]    = probe_won[b] || (idle_bank[b] && !current_active);
+
       slot_valid[b]  = sweep || table_here[b] || taken[b] || current_part[b] || bypass_part[b];
-      slot_source[b] = '0;
-      slot_kind[b]   = 2'd0;
-      slot_probe[b]  = 3'd0;
-      directory_slot[b] = 1'b0;
-      if (sweep) begin
-        slot_source[b] = SOURCE_INIT;
-        slot_kind[b]   = 2'd3;
-      end else if (table_here[b]) begin
-        slot_source[b] = SOURCE_TABLE;
-        slot_kind[b]   = 2'd2;
-      end else if (taken[b]) begin
-        slot_source[b] = {3'b000, win[b]};
-        for (int p = 0; p < 4; p++) begin
-          if (win[b][p] && req_shared[p]) begin
-            directory_slot[b] = 1'b1;
-          end
-          if (win[b][p] && probe_request[p]) begin
-            slot_probe[b] = alloc_ptr;
-          end
+      slot_source[b] = {pick_source[b], sweep, !sweep && table_here[b], current_source[b], port_source[b]};
+      slot_kind[b]   = sweep ? 2'd3 : table_here[b] ? 2'd2 : taken[b] ? 2'd0 : 2'd1;
+      slot_probe[b]  = taken[b] ? (probe_won[b] ? alloc_ptr : 3'd0) : (current_active ? issue_ptr : alloc_ptr);
+
+      directory_slot[b] = current_part[b] || bypass_part[b];
+      for (int p = 0; p < 4; p++) begin
+        if (win[b][p] && req_shared[p]) begin
+          directory_slot[b] = 1'b1;
         end
-      end else if (current_part[b]) begin
-        slot_source[b] = SOURCE_CURRENT;
-        slot_kind[b]   = 2'd1;
-        slot_probe[b]  = issue_ptr;
-        directory_slot[b] = 1'b1;
-      end else if (bypass_part[b]) begin
-        slot_source[b] = '0;
-        slot_source[b][3'(granted_port)] = 1'b1;
-        slot_kind[b]   = 2'd1;
-        slot_probe[b]  = alloc_ptr;
-        directory_slot[b] = 1'b1;
       end
     end
   end
@@ -266,7 +360,7 @@ module gfd_arbiter #(
       probe_round <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        credit[p] <= credit[p] + 4'(credit_return[p]) - 4'(grant[p]);
+        credit[p] <= grant[p] ? credit_base[p] - 4'd1 : credit_base[p];
       end
       for (int b = 0; b < 8; b++) begin
         window[b] <= {window[b][HOLD_WINDOW-2:0], directory_slot[b]};
@@ -283,14 +377,69 @@ module gfd_arbiter #(
   end
 
   // probe issue, one probe at a time in grant order
+  // A probe is queued while an older one issues. older_pending marks the banks where the current
+  // probe or a queued one still has a part to issue. It is registered from the parts left after
+  // this cycle: the queued probes' parts, the current probe's parts that found no slot, and the
+  // parts of a probe granted now that did not go at once. When the current probe finishes, the
+  // next one's parts were already among the queued ones.
+  assign next_queued = issue_ptr + 3'd1;
+
+  always_comb begin
+    others       = '0;
+    for (int n = 0; n < 8; n++) begin
+      queued[n] = unissued[n] && (3'(n) != issue_ptr);
+      if (queued[n]) begin
+        others = others | ~(8'd1 << requester_bank[n]);
+      end
+    end
+  end
+
+  always_comb begin
+    pending_next  = pending;
+    unissued_next = unissued;
+    issue_next    = issue_ptr;
+    age_next      = age;
+    if (current_active) begin
+      if (!finish) begin
+        pending_next = pending & part_stuck;
+        if (!aged) begin
+          age_next = age + 3'd1;
+        end
+      end else begin
+        issue_next = next_queued;
+        unissued_next[issue_ptr] = 1'b0;
+        age_next = '0;
+        if (unissued[next_queued]) begin
+          pending_next = ~(8'd1 << requester_bank[next_queued]);
+        end else if (probe_granted) begin
+          pending_next = new_parts;
+        end else begin
+          pending_next = '0;
+        end
+      end
+      if (probe_granted) begin
+        unissued_next[alloc_ptr] = 1'b1;
+      end
+    end else if (probe_granted) begin
+      if (parts_left) begin
+        pending_next = new_parts & part_stuck;
+        unissued_next[alloc_ptr] = 1'b1;
+        age_next = 3'd1;
+      end else begin
+        issue_next = next_queued;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_ptr <= '0;
-      issue_ptr <= '0;
-      places    <= '0;
-      pending   <= '0;
-      unissued  <= '0;
-      age       <= '0;
+      alloc_ptr     <= '0;
+      issue_ptr     <= '0;
+      places        <= '0;
+      pending       <= '0;
+      unissued      <= '0;
+      age           <= '0;
+      older_pending <= '0;
       for (int n = 0; n < 8; n++) begin
         requester_bank[n] <= '0;
       end
@@ -300,44 +449,17 @@ module gfd_arbiter #(
         alloc_ptr <= alloc_ptr + 3'd1;
         requester_bank[alloc_ptr] <= granted_bank;
       end
-      if (current_active) begin
-        if ((pending & ~current_part) != 8'd0) begin
-          pending <= pending & ~current_part;
-          if (!aged) begin
-            age <= age + 3'd1;
-          end
-          if (probe_granted) begin
-            unissued[alloc_ptr] <= 1'b1;
-          end
-        end else begin
-          issue_ptr <= issue_ptr + 3'd1;
-          unissued[issue_ptr] <= 1'b0;
-          age <= '0;
-          if (unissued[3'(issue_ptr + 3'd1)]) begin
-            pending <= ~(8'd1 << requester_bank[3'(issue_ptr + 3'd1)]);
-          end else if (probe_granted) begin
-            pending <= ~(8'd1 << granted_bank);
-          end else begin
-            pending <= '0;
-          end
-          if (probe_granted) begin
-            unissued[alloc_ptr] <= 1'b1;
-          end
-        end
-      end else if (probe_granted) begin
-        if ((new_parts & ~bypass_part) != 8'd0) begin
-          pending <= new_parts & ~bypass_part;
-          unissued[alloc_ptr] <= 1'b1;
-          age <= 3'd1;
-        end else begin
-          issue_ptr <= issue_ptr + 3'd1;
-        end
-      end
+      pending       <= pending_next;
+      unissued      <= unissued_next;
+      issue_ptr     <= issue_next;
+      age           <= age_next;
+      older_pending <= others | (pending & part_stuck)
+                       | (probe_granted ? (new_parts & (current_active ? 8'hff : part_stuck)) : 8'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       for (int p = 0; p < 4; p++) begin
         assert (!(grant[p] && credit[p] == 4'd0 && !credit_return[p]))
           else $error("result credit below zero");
@@ -350,6 +472,12 @@ module gfd_arbiter #(
         else $error("probe granted without a place");
       assert (current_active || (unissued == 8'd0 && issue_ptr == alloc_ptr))
         else $error("probe issue pointers out of step");
+      assert (older_pending == (pending | others))
+        else $error("older_pending out of step");
+      assert ((picked_here & older_pending) == 8'd0)
+        else $error("read for ownership picked in a bank with an older part");
+      assert (!table_slot || table_hot == (8'd1 << table_bank))
+        else $error("table bank copy out of step");
     end
   end
 

@@ -153,7 +153,11 @@ module gfd_config_control #(
           if (!request_sync) begin
             state <= IDLE;
           end else if (is_grant) begin
-            state <= held_write ? ACK : READ;
+            if (held_write) begin
+              state <= ACK;
+            end else begin
+              state <= READ;
+            end
             core_ack <= held_write;
           end else begin
             state    <= ACK;

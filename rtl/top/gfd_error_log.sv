@@ -33,6 +33,8 @@ module gfd_error_log (
   logic        still_logged;
   logic [16:0] corrected_sum;
   logic [16:0] uncorrectable_sum;
+  logic [3:0]  error_added;
+  logic [3:0]  corrected_added;
 
   always_comb begin
     first_bank       = '0;
@@ -54,8 +56,19 @@ module gfd_error_log (
   assign unused_bits = ^{write_data[15:14], write_data[7:5]};
 
   assign still_logged      = logged && !(status_write && write_data[0]);
-  assign corrected_sum     = {1'b0, corrected_count} + 17'(corrected_number);
-  assign uncorrectable_sum = {1'b0, uncorrectable_count} + 17'(error_number);
+  assign corrected_sum     = {1'b0, corrected_count} + 17'(corrected_added);
+  assign uncorrectable_sum = {1'b0, uncorrectable_count} + 17'(error_added);
+
+  // the reports of a cycle are counted up first and added to the counters a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_added     <= '0;
+      corrected_added <= '0;
+    end else begin
+      error_added     <= error_number;
+      corrected_added <= corrected_number;
+    end
+  end
 
   // error log and counters
   always_ff @(posedge clk) begin

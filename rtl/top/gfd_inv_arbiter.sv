@@ -31,20 +31,37 @@ module gfd_inv_arbiter (
   localparam int DEPTH = 16;
   localparam int WIDTH = 104 + 3;
 
+  // the head register counts as one of the DEPTH places
+  localparam int STORE = DEPTH - 1;
+  localparam int PW = $clog2(STORE);
+  localparam int CW = $clog2(DEPTH + 1);
+
   logic [7:0]       staged;
   logic [39:0]      staged_data [8];
   logic [7:0]       order_mask;
   logic             order_active;
-  logic [7:0]       blocking;
   logic [7:0]       candidates;
   logic [7:0]       evict_go;
   logic             evict_any;
+  logic             evict_alone;
   logic [2:0]       evict_bank;
-  logic [WIDTH-1:0] push_data;
+  logic [WIDTH-1:0] evict_data;
+  logic [WIDTH-1:0] probe_data;
+  logic [WIDTH-1:0] first_data;
+  logic [WIDTH-1:0] entry [STORE];
+  logic [WIDTH-1:0] store_out;
+  logic [WIDTH-1:0] head_next;
   logic [WIDTH-1:0] head_data;
   logic [2:0]       head_origin;
+  logic [PW-1:0]    write_ptr;
+  logic [PW-1:0]    write_after;
+  logic [PW-1:0]    read_ptr;
+  logic [CW-1:0]    stored;
+  logic [CW-1:0]    stored_base;
+  logic [1:0]       pushes;
+  logic             head_free;
+  logic             head_load;
   logic             pop;
-  logic [$clog2(DEPTH+1)-1:0] count;
 
   // eviction staging, one place for each bank
   for (genvar b = 0; b < 8; b++) begin : g_stage
@@ -57,38 +74,32 @@ module gfd_inv_arbiter (
     );
   end
 
-  // Evictions staged when the oldest probe's message became ready leave ahead of it, and later
-  // ones wait behind it, so an eviction made before a bank's probe answer is never overtaken.
-  assign blocking     = !message_valid ? 8'd0 : (order_active ? (order_mask & staged) : staged);
-  assign message_take = message_valid && (blocking == 8'd0);
-  assign candidates   = message_valid ? blocking : staged;
+  // The eviction to push is chosen from registers alone. Evictions staged when the oldest probe's
+  // message became ready leave ahead of it, and later ones wait behind it, so an eviction made
+  // before a bank's probe answer is never overtaken.
+  assign candidates = order_active ? (order_mask & staged) : staged;
 
   always_comb begin
     evict_go   = '0;
     evict_bank = '0;
     for (int b = 7; b >= 0; b--) begin
       if (candidates[b]) begin
-        evict_go   = '0;
+        evict_go    = '0;
         evict_go[b] = 1'b1;
-        evict_bank = 3'(b);
+        evict_bank  = 3'(b);
       end
     end
-    if (message_take) begin
-      evict_go = '0;
-    end
   end
 
-  assign evict_any = |evict_go;
+  assign evict_any    = |candidates;
+  assign evict_alone  = (candidates & ~evict_go) == 8'd0;
+  assign message_take = message_valid && evict_alone;
 
-  always_comb begin
-    if (message_take) begin
-      push_data = {message_block, message_mask, message_tag, message_spid, message_host,
-                   message_partition, message_kind, 3'd0};
-    end else begin
-      push_data = {staged_data[evict_bank][39:8], 32'(staged_data[evict_bank][7:4]) << (4 * evict_bank),
-                   16'd0, 12'd0, 5'd0, staged_data[evict_bank][3:0], 3'd2, evict_bank};
-    end
-  end
+  assign evict_data = {staged_data[evict_bank][39:8], 32'(staged_data[evict_bank][7:4]) << (4 * evict_bank),
+                       16'd0, 12'd0, 5'd0, staged_data[evict_bank][3:0], 3'd2, evict_bank};
+  assign probe_data = {message_block, message_mask, message_tag, message_spid, message_host,
+                       message_partition, message_kind, 3'd0};
+  assign first_data = evict_any ? evict_data : probe_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,24 +115,86 @@ module gfd_inv_arbiter (
         end
       end
       order_active <= message_valid && !message_take;
-      order_mask   <= blocking & ~evict_go;
+      order_mask   <= candidates & ~evict_go;
     end
   end
 
   // output queue: eight places for probe messages and one for each bank's eviction
-  assign pop = inv_valid && inv_ready;
+  // A cycle's eviction is written at the write pointer and its message behind it, so the data of
+  // every place is chosen from registers and only the write enables wait for the message. When
+  // the storage is empty the head loads the first of them in the same cycle.
+  assign pop       = inv_valid && inv_ready;
+  assign head_free = !inv_valid || pop;
+  assign pushes    = 2'(evict_any) + 2'(message_take);
 
-  gfd_queue #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (message_take || evict_any),
-    .push_data  (push_data),
-    .pop        (pop),
-    .head_valid (inv_valid),
-    .head_data  (head_data),
-    .count      (count)
+  // the count is moved by the eviction first, since the message and the pop come late
+  assign stored_base = stored + CW'(evict_any);
+  assign head_load = head_free && ((stored != '0) || evict_any || message_take);
+
+  for (genvar i = 0; i < STORE; i++) begin : g_entry
+    logic write_here;
+
+    assign write_here = ((write_ptr == PW'(i)) && (evict_any || message_take))
+                        || ((write_after == PW'(i)) && evict_any && message_take);
+
+    gfd_enable_register #(.WIDTH(WIDTH)) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (write_here),
+      .d       ((evict_any && (write_ptr == PW'(i))) ? evict_data : probe_data),
+      .q       (entry[i])
+    );
+  end
+
+  always_comb begin
+    store_out = '0;
+    for (int i = 0; i < STORE; i++) begin
+      if (read_ptr == PW'(i)) begin
+        store_out = entry[i];
+      end
+    end
+  end
+
+  // the head takes the oldest stored place, or the first push when nothing is stored
+  assign head_next = (stored != '0) ? store_out : first_data;
+
+  gfd_enable_register #(.WIDTH(WIDTH)) u_head (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (head_load),
+    .d       (head_next),
+    .q       (head_data)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr   <= '0;
+      write_after <= PW'(1);
+      read_ptr    <= '0;
+      stored      <= '0;
+      inv_valid   <= 1'b0;
+    end else begin
+      if (pushes == 2'd1) begin
+        write_ptr   <= write_after;
+        write_after <= (write_after == PW'(STORE - 1)) ? '0 : write_after + 1'b1;
+      end else if (pushes == 2'd2) begin
+        write_ptr   <= (write_after == PW'(STORE - 1)) ? '0 : write_after + 1'b1;
+        write_after <= (write_after == PW'(STORE - 1)) ? PW'(1)
+                     : (write_after == PW'(STORE - 2)) ? '0 : write_after + PW'(2);
+      end
+      if (head_load) begin
+        read_ptr <= (read_ptr == PW'(STORE - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      case ({message_take, head_load})
+        2'b10:   stored <= stored_base + 1'b1;
+        2'b01:   stored <= stored_base - 1'b1;
+        default: stored <= stored_base;
+      endcase
+      if (head_free) begin
+        inv_valid <= head_load;
+      end
+    end
+  end
 
   assign {inv_block, inv_mask, inv_tag, inv_spid, inv_host, inv_partition, inv_kind, head_origin} = head_data;
 
@@ -140,13 +213,22 @@ module gfd_inv_arbiter (
     end
   end
 
+  // checks start once a reset has acted, since every register starts unknown
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int b = 0; b < 8; b++) begin
         assert (!(evict_valid[b] && staged[b]))
           else $error("eviction from bank %0d without a free staging place", b);
       end
-      assert (!((message_take || evict_any) && count == 5'(DEPTH) && !pop))
+      assert ({1'b0, stored} + (CW+1)'(pushes) - (CW+1)'(head_load) <= (CW+1)'(STORE))
         else $error("invalidation output queue overflow");
     end
   end

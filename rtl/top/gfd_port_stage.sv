@@ -78,8 +78,17 @@ module gfd_port_stage (
 
   assign busy = head_valid || skid_valid;
 
+  // checks start once a reset has acted, since every register starts unknown
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(accept && skid_valid && !(take || !head_valid)))
         else $error("port stage accepted with both places full");
     end

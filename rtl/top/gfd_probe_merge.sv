@@ -55,6 +55,12 @@ module gfd_probe_merge (
   logic               head_grant;
   logic               head_complete;
   logic               head_free;
+  logic [2:0]         head_after;
+  logic [7:0]         arrived       [8];
+  logic [7:0]         verdict_here;
+  logic [7:0]         head_needed;
+  logic               head_verdict_seen;
+  logic               head_verdict_granted;
 
   // probe context, written when the read for ownership is granted
   for (genvar n = 0; n < 8; n++) begin : g_context
@@ -72,6 +78,18 @@ module gfd_probe_merge (
   assign issue_host      = probe_context[issue_number][1:0];
 
   // answers and verdicts
+  // A probe's answers and verdict are cleared when it leaves the head, so that the head's state
+  // below does not depend on a grant in the same cycle. A number is given out again only after
+  // its place has been returned, a cycle or more after it left.
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      for (int b = 0; b < 8; b++) begin
+        arrived[n][b] = answer_valid[b] && (answer_probe[b] == 3'(n));
+      end
+      verdict_here[n] = verdict_valid && (verdict_probe == 3'(n));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int n = 0; n < 8; n++) begin
@@ -83,23 +101,23 @@ module gfd_probe_merge (
       verdict_granted <= '0;
     end else begin
       for (int n = 0; n < 8; n++) begin
-        if (alloc && alloc_number == 3'(n)) begin
+        if (head_free && head == 3'(n)) begin
           answered[n]        <= '0;
           mask[n]            <= '0;
           uncorrectable[n]   <= 1'b0;
           verdict_seen[n]    <= 1'b0;
           verdict_granted[n] <= 1'b0;
         end else begin
+          answered[n] <= answered[n] | arrived[n];
           for (int b = 0; b < 8; b++) begin
-            if (answer_valid[b] && answer_probe[b] == 3'(n)) begin
-              answered[n][b] <= 1'b1;
+            if (arrived[n][b]) begin
               mask[n][4*b +: 4] <= mask[n][4*b +: 4] | answer_presence[b];
               if (answer_error[b]) begin
                 uncorrectable[n] <= 1'b1;
               end
             end
           end
-          if (verdict_valid && verdict_probe == 3'(n)) begin
+          if (verdict_here[n]) begin
             verdict_seen[n]    <= 1'b1;
             verdict_granted[n] <= verdict_grant;
           end
@@ -108,10 +126,33 @@ module gfd_probe_merge (
     end
   end
 
+  // the head's missing answers and verdict, kept ready for the completion check
+  assign head_after = head + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_needed          <= 8'hff;
+      head_verdict_seen    <= 1'b0;
+      head_verdict_granted <= 1'b0;
+    end else if (head_free) begin
+      head_needed          <= ~(answered[head_after] | arrived[head_after]);
+      head_verdict_seen    <= verdict_seen[head_after] || verdict_here[head_after];
+      head_verdict_granted <= verdict_here[head_after] ? verdict_grant : verdict_granted[head_after];
+    end else begin
+      head_needed <= head_needed & ~arrived[head];
+      if (verdict_here[head]) begin
+        head_verdict_seen    <= 1'b1;
+        head_verdict_granted <= verdict_grant;
+      end
+    end
+  end
+
   // oldest probe, with the answers of this cycle folded in
+  // The verdict is taken from the table alone. It reaches the top at cycle 7 of the read for
+  // ownership, and the earliest answer at cycle 10, so it is always filed before the last answer.
   always_comb begin
     {head_block, head_partition, head_tag, head_spid, head_host} = probe_context[head];
-    head_answered = answered[head];
+    head_answered = ~head_needed;
     head_mask     = mask[head];
     head_error    = uncorrectable[head];
     for (int b = 0; b < 8; b++) begin
@@ -121,12 +162,13 @@ module gfd_probe_merge (
         head_error = head_error | answer_error[b];
       end
     end
-    head_verdict = verdict_seen[head] || (verdict_valid && verdict_probe == head);
-    head_grant   = verdict_seen[head] ? verdict_granted[head] : verdict_grant;
+    head_verdict = head_verdict_seen;
+    head_grant   = head_verdict_granted;
     head_mask[head_host] = 1'b0;
   end
 
-  assign head_complete = (outstanding != 4'd0) && (head_answered == 8'hff) && head_verdict;
+  // a head with no probe has neither answers nor a verdict
+  assign head_complete = (head_answered == 8'hff) && head_verdict;
 
   assign message_valid     = head_complete && head_grant;
   assign message_block     = head_block;
@@ -153,18 +195,34 @@ module gfd_probe_merge (
     end
   end
 
+  // checks start once a reset has acted, since every register starts unknown
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int b = 0; b < 8; b++) begin
         if (answer_valid[b]) begin
           assert ({1'b0, 3'(answer_probe[b] - head)} < outstanding)
             else $error("probe answer from bank %0d for no outstanding probe", b);
           assert (!answered[answer_probe[b]][b])
             else $error("second probe answer from bank %0d", b);
+          assert (verdict_seen[answer_probe[b]])
+            else $error("probe answer from bank %0d ahead of its verdict", b);
         end
       end
       assert (!(alloc && outstanding == 4'd8))
         else $error("more than eight probes outstanding");
+      assert (!(alloc && (answered[alloc_number] != 8'd0 || verdict_seen[alloc_number])))
+        else $error("probe number given out before its state was cleared");
+      assert (head_needed == ~answered[head] && head_verdict_seen == verdict_seen[head]
+              && head_verdict_granted == verdict_granted[head])
+        else $error("head state out of step");
     end
   end
 

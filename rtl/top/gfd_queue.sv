@@ -37,11 +37,13 @@ module gfd_queue #(
   assign head_load  = from_store || to_head;
 
   // storage entries
+  // A push is written at the write pointer even when it goes straight to the head, where the
+  // pointer then stays, so the enables do not wait for pop.
   for (genvar i = 0; i < STORE; i++) begin : g_entry
     gfd_enable_register #(.WIDTH(WIDTH)) u_entry (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (to_store && (write_ptr == PW'(i))),
+      .enable  (push && (write_ptr == PW'(i))),
       .d       (push_data),
       .q       (entry[i])
     );
@@ -73,8 +75,8 @@ module gfd_queue #(
     end
   end
 
-  // head register
-  assign head_next = from_store ? store_out : push_data;
+  // head register, loaded from the storage whenever anything is stored
+  assign head_next = (stored != 0) ? store_out : push_data;
 
   gfd_enable_register #(.WIDTH(WIDTH)) u_head (
     .clk     (clk),
@@ -94,8 +96,17 @@ module gfd_queue #(
 
   assign count = stored + CW'(head_valid);
 
+  // checks start once a reset has acted, since every register starts unknown
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(to_store && stored == CW'(STORE)))
         else $error("gfd_queue overflow");
     end

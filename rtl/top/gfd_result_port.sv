@@ -77,8 +77,17 @@ module gfd_result_port #(
     end
   end
 
+  // checks start once a reset has acted, since every register starts unknown
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int b = 0; b < 8; b++) begin
         if (context_valid && code == 3'd0 && host[4:2] == 3'(b)) begin
           assert (bank_valid[b] && bank_port[b] == 2'(PORT))

@@ -5,7 +5,7 @@ module gfd_slot_launch #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        select_valid,
-  input  logic [6:0]  select_source,
+  input  logic [7:0]  select_source,
   input  logic [1:0]  select_kind,
   input  logic [2:0]  select_probe,
   input  logic [4:0]  port_host      [4],
@@ -16,6 +16,10 @@ module gfd_slot_launch #(
   input  logic [1:0]  current_host,
   input  logic [31:0] current_block,
   input  logic [3:0]  current_partition,
+  input  logic [1:0]  pick_port,
+  input  logic [1:0]  pick_host,
+  input  logic [31:0] pick_block,
+  input  logic [3:0]  pick_partition,
   input  logic        table_write,
   input  logic [7:0]  table_row,
   input  logic [1:0]  table_word,
@@ -45,7 +49,7 @@ module gfd_slot_launch #(
   logic             stage_valid [HOP_STAGES + 1];
   logic [WIDTH-1:0] stage_data  [HOP_STAGES + 1];
 
-  // crossbar select, one source at most
+  // crossbar select, one of sources 0 to 6 at most
   always_comb begin
     next_port      = '0;
     next_host      = '0;
@@ -80,6 +84,17 @@ module gfd_slot_launch #(
     end
     if (select_source[6]) begin
       next_region    = next_region | {init_row, 4'd0};
+    end
+
+    // the picked read for ownership overrides the others, its select settles last
+    if (select_source[7]) begin
+      next_port      = (select_kind == 2'd0) ? pick_port : 2'd0;
+      next_host      = pick_host;
+      next_opcode    = 2'd1;
+      next_shared    = 1'b1;
+      next_region    = pick_block[30:19];
+      next_block     = pick_block;
+      next_partition = pick_partition;
     end
   end
 

@@ -120,13 +120,16 @@ module gfd_top (
   logic        grant         [4];
   logic [2:0]  grant_probe   [4];
   logic        select_valid  [8];
-  logic [6:0]  select_source [8];
+  logic [7:0]  select_source [8];
   logic [1:0]  select_kind   [8];
   logic [2:0]  select_probe  [8];
   logic        probe_alloc;
   logic [1:0]  probe_port;
   logic [2:0]  probe_number;
   logic [2:0]  issue_number;
+  logic [31:0] pick_block;
+  logic [3:0]  pick_partition;
+  logic [4:0]  pick_host;
   logic [1:0]  issue_host;
   logic [31:0] issue_block;
   logic [3:0]  issue_partition;
@@ -400,6 +403,11 @@ module gfd_top (
     .ports_idle    (ports_idle)
   );
 
+  // the picked read for ownership, for its slots and its probe context
+  assign pick_block     = req_dpa[probe_port][39:8];
+  assign pick_partition = req_partition[probe_port];
+  assign pick_host      = req_host[probe_port];
+
   // request crossbar and launch registers
   for (genvar b = 0; b < 8; b++) begin : g_launch
     gfd_slot_launch #(.HOP_STAGES(HOP_STAGES)) u_launch (
@@ -418,6 +426,10 @@ module gfd_top (
       .current_host      (issue_host),
       .current_block     (issue_block),
       .current_partition (issue_partition),
+      .pick_port         (probe_port),
+      .pick_host         (pick_host[1:0]),
+      .pick_block        (pick_block),
+      .pick_partition    (pick_partition),
       .table_write       (table_write),
       .table_row         (table_row),
       .table_word        (table_word),
@@ -903,8 +915,17 @@ module gfd_top (
     table_rdata   <= table_merged[31:0];
   end
 
+  // checks start once a reset has acted, since every register starts unknown
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (top_rst_n) begin
+    if (!top_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (top_rst_n && reset_seen) begin
       assert ($countones({verdict_out_valid[0], verdict_out_valid[1], verdict_out_valid[2], verdict_out_valid[3],
                           verdict_out_valid[4], verdict_out_valid[5], verdict_out_valid[6], verdict_out_valid[7]}) <= 1)
         else $error("more than one verdict in a cycle");
@@ -995,11 +1016,11 @@ module gfd_top (
     .scan_en           (scan_en),
     .alloc             (probe_alloc),
     .alloc_number      (probe_number),
-    .alloc_block       (req_dpa[probe_port][39:8]),
-    .alloc_partition   (req_partition[probe_port]),
+    .alloc_block       (pick_block),
+    .alloc_partition   (pick_partition),
     .alloc_tag         (req_tag[probe_port]),
     .alloc_spid        (req_spid[probe_port]),
-    .alloc_host        (req_host[probe_port]),
+    .alloc_host        (pick_host),
     .issue_number      (issue_number),
     .issue_host        (issue_host),
     .issue_block       (issue_block),
