@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Rows R1 to R8 come from the review of the first
 plan, and rows C1 to C4 from a second review of the revised plan. Every fault
-listed here has been fixed in the plan. The status stays planned until the
-covering run exists and passes.
+listed here has been fixed in the plan. The status names the covering run as
+it stands in the run records and the bench.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ covering run exists and passes.
      - A 12-entry result queue at each result port, and a result credit for
        every granted request.
      - ``result_stall``
-     - planned
+     - passes (result_stall)
    * - R2
      - A probe part can use a later probe's verdict.
      - Read for ownership A is denied and its part in bank 7 waits a cycle. B
@@ -39,7 +39,7 @@ covering run exists and passes.
      - A 3-bit probe number, at most eight probes outstanding, and an
        eight-entry verdict table in each bank that a part reads by its number.
      - ``make model`` (pipeline model), ``probes``
-     - planned
+     - passes (probes, make model)
    * - R3
      - Write-queue credits cap the rated throughput near 2.6 requests a cycle.
      - The way is known only at B5, so a slot had to reserve an entry in all
@@ -51,7 +51,7 @@ covering run exists and passes.
        from each bank, and a hold only when the free entries fall below the
        slots still in flight.
      - ``workload``, ``holds``
-     - planned
+     - passes (workload 4000, holds)
    * - R4
      - SRAM contents are undefined after reset.
      - Gate-level runs start the memories at random values or all ones, so
@@ -64,7 +64,7 @@ covering run exists and passes.
        model whose writes replace the word.
      - ``core_reset``, gate-level runs from random and all-ones starts, the
        four-state Icarus run
-     - planned
+     - core_reset passes; four-state and gate-level runs open
    * - R5
      - The fabric ports reopen before the APB write completes.
      - The core writes the table and acknowledges, but ``apb_ready`` follows 20
@@ -74,7 +74,7 @@ covering run exists and passes.
      - A four-phase handshake. The ports stay stopped until the core sees the
        request withdrawn, after ``apb_ready``.
      - ``table_writes``
-     - planned
+     - passes (table_writes)
    * - R6
      - Two reads for ownership granted in one cycle are probed in opposite
        orders.
@@ -85,7 +85,7 @@ covering run exists and passes.
      - medium
      - At most one read for ownership is granted a cycle.
      - ``make model`` (message model), ``probes``
-     - planned
+     - passes (probes, make model)
    * - R7
      - The spine cannot carry its east-west buses in 40 um.
      - M7 is vertical and the banks own M1 to M6, so every east-west wire runs
@@ -97,7 +97,7 @@ covering run exists and passes.
        the cut beside the west banks, which gives 54.0 um.
      - global route of the top's floorplan, with overflow and congestion in
        its run record
-     - planned
+     - holds at global route (record top_place_trial)
    * - R8
      - The port registers' skew bar is tighter than the domain skew target.
      - The domain allows 100 ps of skew, but each level's port registers must
@@ -108,7 +108,7 @@ covering run exists and passes.
        and kept within 50 ps of the mean.
      - clock checks of sign-off at both levels, the skew and insertion-delay
        script
-     - planned
+     - bank 18 ps (record bank_route_1); top open
    * - C1
      - An eviction can leave after a probe message that it must precede.
      - Bank 0 evicts a block held by host A, and the eviction waits in the
@@ -120,7 +120,7 @@ covering run exists and passes.
        An eviction that reaches the top before a probe's last answer leaves the
        invalidation port before that probe's message.
      - ``make model`` (message model), ``probes``
-     - planned
+     - passes (probes, make model)
    * - C2
      - Probe reservations can deadlock a bank held by evictions.
      - Reads for ownership reserve every place of the invalidation output
@@ -132,7 +132,7 @@ covering run exists and passes.
        eight kept for evictions, one credit for each bank.
      - ``make model`` (deadlock check of the message model),
        ``result_stall``
-     - planned
+     - passes (result_stall, make model)
    * - C3
      - An uncorrectable word in a probed bank can silently drop a holder.
      - A probe part meets an uncorrectable word in the set. If that word held
@@ -143,7 +143,7 @@ covering run exists and passes.
        PROBE_UNC. The word is never allocated or rewritten until the next core
        reset.
      - ``ecc``
-     - planned
+     - passes (ecc, make model)
    * - C4
      - An APB reset can change a write while the core carries it out.
      - ``presetn`` falls while the core is acting on a table write. The
@@ -155,4 +155,31 @@ covering run exists and passes.
        are both low. The core applies a write whole or not at all.
      - ``apb_reset``, which sweeps the APB reset across the core's write
        window
-     - planned
+     - passes (apb_reset)
+   * - P1
+     - The hold window was one decision short.
+     - With ``inv_ready`` held low and reads that evict sent to one bank, the
+       arbiter counted the directory slots of nine cycles while a bank's fill
+       report could not yet show ten, and the eviction queue overflowed.
+     - high
+     - The arbiter counts every directory slot that the report cannot yet
+       show, and works the headroom out a cycle ahead.
+     - ``result_stall``, ``holds``
+     - passes
+   * - P2
+     - RTL checks fired before the reset had acted.
+     - From an all-ones or random start the reset synchronizer passes a high
+       reset for two cycles, and the top's assertions judged bank outputs that
+       no reset had cleared yet.
+     - low
+     - The assertions are checked only once a reset has been seen.
+     - gate-level runs from random and all-ones starts
+     - the bench passes from an all-ones start; gate-level runs open
+   * - P3
+     - Writes on a shared decoder read the directory.
+     - A write to a shared region reported SHR and could correct and write
+       back a directory word, although a write does not use the directory.
+     - low
+     - Writes take no directory lookup.
+     - ``opcodes``, ``latency``
+     - passes

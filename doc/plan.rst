@@ -212,20 +212,18 @@ write has passed B5.
 
 **Holds.** The way is known only at B5, so a granted slot cannot reserve a
 queue entry. Instead each bank reports the occupancy of its fullest way queue
-and of its eviction queue every cycle. The report that the arbiter uses in
-cycle *c* shows the queues at the end of cycle *c*\ -2, because it passes one
-bank output register and one spine register. A slot decided in cycle *c'*
-enters its queue at the end of cycle *c'*\ +8. The report therefore misses the
-directory slots decided in the nine cycles *c*\ -9 to *c*\ -1. A slot adds at
-most one entry to any one way queue and at most one to the eviction queue. The
-arbiter keeps a record of the directory slots and probe parts it granted to
-each bank over the last nine cycles, and grants a new one only while the free
-entries of both queues exceed that count. A bank with at least ten free entries
-in both queues is thus never held, which means at most 6 of 16 way entries and
-at most 2 of 12 eviction entries in use. Requests on decoders that are not
-shared are not held. A held bank makes no directory reads, so its way queues
-drain and the hold ends. Its eviction queue drains as its messages leave the invalidation
-port. Nothing stalls inside a bank.
+and of its eviction queue every cycle. A report counts every slot that was on
+the bank's inputs nine cycles before it or earlier, and the top registers it
+once. The arbiter works out each bank's headroom one cycle ahead, from the
+report it holds and the directory slots it granted in the ten cycles that the
+report cannot yet show, and the decision then adds the newest slot. A slot
+adds at most one entry to any one way queue and at most one to the eviction
+queue, so a new directory slot or probe part is granted only while both
+queues have a free entry beyond all of these. Requests on decoders that are
+not shared are not held. A held bank
+makes no directory reads, so its way queues drain and the hold ends. Its
+eviction queue drains as its messages leave the invalidation port. Nothing
+stalls inside a bank.
 
 Throughput
 ----------

@@ -540,10 +540,9 @@ class Checker:
 
     def evaluate(self, bank, slot, taken):
         if slot.kind == "inject":
+            # only an arming write for this bank changes it; nothing withdraws an armed bank
             if slot.injection:
                 bank.injection = slot.injection
-            else:
-                bank.disarm()
             return True
         request = slot.request
         front = request.front

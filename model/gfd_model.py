@@ -272,9 +272,6 @@ class Bank:
             mask |= 1 << bit_b
         self.injection = mask
 
-    def disarm(self):
-        self.injection = 0
-
     def _read_set(self, set_index):
         words = []
         for way in range(self.ways):
@@ -622,9 +619,8 @@ class Gfd:
                 self.err_status &= ~3
             return 0
         if addr == INJECT:
+            # a write with bit 0 clear leaves an armed bank armed
             self.inject = data & INJECT_MASK
-            for bank in self.banks:
-                bank.disarm()
             if self.inject & 1:
                 self.banks[self.inject >> 2 & 7].arm(
                     self.inject >> 8 & 0x3F, self.inject >> 16 & 0x3F,

@@ -425,6 +425,15 @@ def test_injection_waits_for_a_write_in_its_own_bank():
     assert gm.decode(g.banks[5].directory[0][0x10])[0] == gm.CORRECTED
 
 
+def test_clearing_bit_0_leaves_an_armed_injection_armed():
+    g = model()
+    inject(g, 5, 3)
+    g.apb_write(gm.INJECT, 5 << 2)
+    assert not g.apb_read(gm.INJECT)[0] & 1
+    read(g, 21, 0x10)
+    assert gm.decode(g.banks[5].directory[0][0x10])[0] == gm.CORRECTED
+
+
 @pytest.mark.parametrize("ways", WAYS)
 def test_uncorrectable_word_is_excluded_until_core_reset(ways):
     g = model(ways)

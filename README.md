@@ -1,0 +1,95 @@
+# Aronia-GFD
+
+Aronia-GFD is the target decoder of a CXL 3 fabric-attached memory device. It
+takes requests from four fabric ports, maps each source port ID to one of 32
+hosts, decodes the host physical address into a media partition and a
+device address, checks the host's grant for the 128 MB region, and tracks
+which hosts hold each 256-byte block of the shared regions. Checked requests
+leave on four result ports, and back-invalidations and directory evictions
+on one invalidation port. The tables are written over APB.
+
+It is built in ASAP7 at 1.0 GHz as one top level, `gfd_top`, whose central
+spine holds the decode, the arbiter and both crossbars, with eight placed
+copies of one hardened partition, `gfd_bank` (`u_bank0` to `u_bank7`). Each
+bank serves four hosts with a 256x128 grant SRAM and five 256x64 directory
+ways.
+
+![The top after placement and global route](runs/img/top_place_groute.png)
+
+## Targets
+
+Figures name the run record in `runs/` or the bench run that produced them.
+The design is not signed off.
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank -9.5 ps routed and extracted; top -152 ps placed (RTL still being restructured) | bank-route-1; top figure from the working placement of commit 74abff3, no record yet |
+| Hold at SS and FF | met | bank +7.3 ps at SS, -6.8 ps at FF; top not run | bank-route-1 |
+| Latency to result or invalidation | at most 12 cycles | 12 for every bank (results 10, invalidations 12) | bench latency run |
+| Throughput, sustained workload | 4000 requests a kilocycle | 4000 | bench workload run |
+| Clock insertion delay | at most 600 ps | bank 242 ps at SS; top tree not built | bank-route-1 |
+| Clock skew across the domain | at most 100 ps | bank 83 ps; top not built | bank-route-1 |
+| Port registers against mean arrival | within 30 ps (sign-off, ASAP7) | bank 18 ps | bank-route-1 |
+| SLVT share | at most 25% of cells | bank 2.2% routed; top 6.6% placed | bank-route-1, top-groute-1 |
+| Hold-buffer share | under 10% of cell area | bank 7.45% | bank-route-1 |
+| Partition utilization | 54% | 54.0% placed, 57.2% routed | bank-route-1 |
+| Channels between partitions | at most 12 um | 8.6 to 8.7 um | top-groute-1 |
+| Layers | bank M1-M6, top M7, M8-M9 power | bank routed on M2-M6; top grid M5-M9 | bank-route-1, top-groute-1 |
+| IR drop | 3% a rail (1% bank, 2% top) | bank 0.29%; top not run | bank-route-1 |
+| Bank size | about 22,000 cells | 23,089 cells at five ways (synthesis) | way-count |
+| Top size | about 17,000 cells | 44,590 cells (synthesis) | way-count |
+
+## Status
+
+Closed: the interface specification, the plan, the design review table,
+the Murphi models of the messages and of one bank's pipeline, the Python
+reference model and its trace check (no mismatch on any bench run), the
+RTL of both levels, the self-checking bench (all twelve runs pass), the
+constraints of both modes, the bank's flow to GDS with DRC and LVS clean,
+and the top's flow through global route.
+
+Open, each with its figure in `signoff/pending` or the run records: the
+bank's last 9.5 ps of setup and 6.8 ps of FF hold, five unbuffered ports
+and eight slew misses (fixes in the placement stage not yet routed); the
+top's setup at SS; the top's clock tree, routing, GDS and sign-off; the
+four-state run (Icarus rejected one enum assignment, now rewritten, and
+result codes are unknown until the first result); flat timing; RTL freeze
+and coverage in CI.
+
+## Running
+
+The test command, which `.ci/run` calls after installing its packages:
+
+    make ci
+
+It runs the reference model's tests, the trace check of every bench run
+against the reference model, the sign-off lock, design, bench and mutant
+checks at both levels, the bank's flow through placement, the floorplan
+check, and the early sign-off checks of both levels. It takes about 45
+minutes, most of it in the mutant runs.
+
+Other targets: `make model` (the Murphi models; needs the rumur package),
+`make bank-place`, `make bank-final bank-gds`, `make top-route`,
+`make bank-check`, `make scan-check-bank`, `make fourstate`,
+`make trace-check`.
+
+The project needs these tools on the machine: `signoff` (the sign-off
+command), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog,
+KLayout, the ASAP7 platform at `$FLOW_HOME/platforms/asap7`, Python 3 with
+pytest, and rumur for `make model`.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` wrappers, `bank/` the partition, `top/` the top level |
+| `tb/` | the self-checking top-level bench |
+| `model/` | the Python reference model, its trace checker, and `murphi/` |
+| `constraints/` | SDC of both levels and both modes |
+| `flow/` | Yosys and OpenROAD stages |
+| `signoff/` | sign-off configurations, locked limits, pending list |
+| `designs/` | design descriptions for sign-off |
+| `doc/` | plan, interface, design review, models |
+| `runs/` | run table and records |
+| `scripts/` | the project's own checks |
+| `tests/` | inputs the project writes (`cases/`) and takes from elsewhere (`fixtures/`) |
