@@ -65,8 +65,8 @@ The test command, which `.ci/run` calls after installing its packages:
 It runs the reference model's tests, the trace check of every bench run
 against the reference model, the sign-off lock, design, bench and mutant
 checks at both levels, the bank's flow through placement, the floorplan
-check, and the early sign-off checks of both levels. It takes about 45
-minutes, most of it in the mutant runs.
+check, and the early sign-off checks of both levels. On a clean checkout
+it took 22 minutes, most of it in the mutant runs.
 
 Other targets: `make model` (the Murphi models; needs the rumur package),
 `make bank-place`, `make bank-final bank-gds`, `make top-route`,
