@@ -250,23 +250,29 @@ module gfd_tb;
       @(posedge clk);
       waited++;
     end
+    // what is stuck stays stuck, so the run ends here
     if (!sb.idle()) begin
       fail($sformatf("traffic did not drain within %0d cycles", limit));
       sb.report_leftovers();
+      verdict();
     end
     cycles(12);
   endtask
 
-  task automatic finish_run();
-    drain();
-    cycles(30);
-    sb.report_leftovers();
+  task automatic verdict();
     error_summary();
     if (errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
+  endtask
+
+  task automatic finish_run();
+    drain();
+    cycles(30);
+    sb.report_leftovers();
+    verdict();
   endtask
 
   // table layout shared by the runs
@@ -878,6 +884,7 @@ module gfd_tb;
 
   task automatic test_ecc();
     int ways;
+    gfd_request r;
     bring_up();
     ways = sb.model.ways;
 
@@ -943,8 +950,12 @@ module gfd_tb;
     register_check(REG_ERR_STATUS);
     register_check(REG_ERR_COUNT);
 
-    // a double error in every way of every bank, with the tag's top bit as one of the two, and
-    // then a probe that meets uncorrectable words in that bank alone
+    // A double error in every way of every bank, with the tag's top bit as one of the two. A probe
+    // then meets the uncorrectable words in that bank alone, and its answer waits behind two evictions.
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < ways; w++)
+        r = sb.send(w % 4, d0(0, 80 + w, 8'h17), spid_of(4 * b + w % 4), OP_READ);
+    drain();
     for (int b = 0; b < BANKS; b++) begin
       for (int w = 0; w < ways; w++) begin
         int second[10] = '{21, 22, 23, 33, 34, 35, 36, 37, 38, 39};
@@ -952,7 +963,13 @@ module gfd_tb;
         one((b + w) % 4, 4 * b + w % 4, OP_READ, d0(0, 60 + w, 8'h18 + 8'(b)));
       end
       one(b % 4, 4 * b, OP_READ, d0(0, 70, 8'h18 + 8'(b)));
-      one((b + 1) % 4, 4 * ((b + 1) % 8) + 1, OP_OWN, d0(0, 71, 8'h18 + 8'(b)));
+      sb.inv_hold = 1;
+      r = sb.send(0, d0(0, 90 + 2 * b, 8'h17), spid_of(4 * b + 1), OP_READ);
+      r = sb.send(0, d0(0, 91 + 2 * b, 8'h17), spid_of(4 * b + 2), OP_READ);
+      r = sb.send(0, d0(0, 71, 8'h18 + 8'(b)), spid_of(4 * ((b + 1) % 8) + 1), OP_OWN);
+      cycles(40);
+      sb.inv_hold = 0;
+      drain();
     end
     register_check(REG_ERR_STATUS);
     register_check(REG_ERR_COUNT);
@@ -964,6 +981,16 @@ module gfd_tb;
     one(2, 13, OP_READ, d0(0, 72, 8'h20));
     one(3, 14, OP_READ, d0(0, 72, 8'h20));
     register_check(REG_INJECT);
+
+    // two banks report in one cycle, through the parts of one probe: the lower bank is logged
+    inject(5, 1, 4, 9);
+    one(0, 20, OP_READ, d0(0, 73, 8'h21));
+    inject(2, 1, 6, 30);
+    one(1, 8, OP_READ, d0(0, 74, 8'h21));
+    register_write(REG_ERR_STATUS, 32'h1);
+    one(2, 1, OP_OWN, d0(0, 75, 8'h21));
+    register_check(REG_ERR_STATUS);
+    register_check(REG_ERR_COUNT);
 
     // a single error on an emptied word
     inject(6, 0, 12);

@@ -128,7 +128,7 @@ module gfd_arbiter #(
 
   // holds
   // The window's count is kept a cycle ahead without its newest slot, which only picks between
-  // the comparisons below.
+  // the comparisons below, and the decision of this cycle settles the hold of the next.
   // checks start once a reset has acted, since every register starts unknown
   logic reset_seen = 1'b0;
 
@@ -162,19 +162,19 @@ module gfd_arbiter #(
       end
     end
 
+    // the room for the next cycle, then that cycle's decision folded in as its newest slot
+    assign room_one[b] = window[b][0] ? room[1] : room[0];
+    assign room_two[b] = window[b][0] ? room[2] : room[1];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        older_count <= '0;
-        room_one[b] <= 1'b0;
-        room_two[b] <= 1'b0;
+        older_count     <= '0;
+        directory_ok[b] <= 1'b0;
       end else begin
-        older_count <= older;
-        room_one[b] <= window[b][0] ? room[1] : room[0];
-        room_two[b] <= window[b][0] ? room[2] : room[1];
+        older_count     <= older;
+        directory_ok[b] <= room_two[b] || (room_one[b] && !directory_slot[b]);
       end
     end
-
-    assign directory_ok[b] = room_two[b] || (room_one[b] && !window[b][0]);
 
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen) begin

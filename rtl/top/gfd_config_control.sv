@@ -53,6 +53,7 @@ module gfd_config_control #(
 
   state_t     state;
   logic       request_sync;
+  logic       apply_grant;
   logic [2:0] drain_count;
   logic       is_info;
   logic       is_status;
@@ -107,10 +108,21 @@ module gfd_config_control #(
   assign range_write  = (state == APPLY) && request_sync && held_write && is_range;
   assign status_write = (state == APPLY) && request_sync && held_write && is_status;
   assign inject_write = (state == APPLY) && request_sync && held_write && is_inject;
-  assign table_slot   = (state == APPLY) && request_sync && is_grant;
+  // The grant-table slot feeds every bank's arbitration, so its state decode is registered on the
+  // way into APPLY, and only the synchronized request is left in front of the arbiter.
+  assign table_slot   = apply_grant && request_sync;
 
   assign sweep = (state == SWEEP);
   assign open  = ((state == IDLE) && !request_sync) || ((state == SWEEP) && (sweep_row == 8'hff));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_grant <= 1'b0;
+    end else begin
+      apply_grant <= (state == DRAIN) && request_sync && traffic_idle && (drain_count == 3'(DRAIN_CYCLES))
+                     && is_grant;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,6 +198,22 @@ module gfd_config_control #(
           end
         end
       endcase
+    end
+  end
+
+  // checks start once a reset has acted, since every register starts unknown
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (apply_grant == ((state == APPLY) && is_grant))
+        else $error("grant-table slot register out of step with APPLY");
     end
   end
 

@@ -28,11 +28,14 @@ module gfd_decode_stage (
   logic [11:0] head_spid;
   logic [3:0]  head_opcode;
   logic [15:0] head_tag;
-  logic [2:0]  next_code;
+  logic        bad_opcode;
+  logic        found_host;
+  logic        in_pool;
   logic [4:0]  next_host;
   logic [39:0] next_address;
   logic [12:0] next_offset;
   logic [39:0] address;
+  logic        matched;
   logic [12:0] offset;
   logic [3:0]  next_partition;
   logic        next_shared;
@@ -44,39 +47,44 @@ module gfd_decode_stage (
   assign unused_region = ^addr[55:40];
 
   // status code, highest precedence first; code 0 marks a request for a bank
+  // The searches' flags are registered and the code is formed from them after the register.
   always_comb begin
-    if (head_opcode[3:2] != 2'b00) begin
-      next_code = 3'd5;
-    end else if (!source_hit) begin
-      next_code = 3'd2;
-    end else if (!range_hit) begin
-      next_code = 3'd3;
-    end else if (!range_in_pool) begin
-      next_code = 3'd4;
+    if (bad_opcode) begin
+      code = 3'd5;
+    end else if (!found_host) begin
+      code = 3'd2;
+    end else if (!matched) begin
+      code = 3'd3;
+    end else if (!in_pool) begin
+      code = 3'd4;
     end else begin
-      next_code = 3'd0;
+      code = 3'd0;
     end
   end
 
-  assign next_host      = source_hit ? source_host : 5'd0;
-  assign next_address   = range_hit ? addr[39:0] : 40'd0;
-  assign next_offset    = range_hit ? range_offset : 13'd0;
-  assign next_partition = range_hit ? range_partition : 4'd0;
-  assign next_shared    = range_hit && range_shared;
+  // The tables give a zero host, offset, partition and shared bit where nothing matches. The
+  // address is kept whole and cleared at the device region add, so that the range match does not
+  // drive the address flops.
+  assign next_host      = source_host;
+  assign next_address   = addr[39:0];
+  assign next_offset    = range_offset;
+  assign next_partition = range_partition;
+  assign next_shared    = range_shared;
 
   assign take = head_valid && (!valid || grant);
 
-  gfd_enable_register #(.WIDTH(3 + 5 + 1 + 4 + 40 + 13 + 4 + 12 + 16)) u_decode (
+  gfd_enable_register #(.WIDTH(3 + 5 + 1 + 4 + 1 + 40 + 13 + 4 + 12 + 16)) u_decode (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (take),
-    .d       ({next_code, next_host, next_shared, next_partition, next_address, next_offset,
-               head_opcode, head_spid, head_tag}),
-    .q       ({code, host, shared, partition, address, offset, opcode, spid, tag})
+    .d       ({head_opcode[3:2] != 2'b00, source_hit, range_in_pool, next_host, next_shared, next_partition,
+               range_hit, next_address, next_offset, head_opcode, head_spid, head_tag}),
+    .q       ({bad_opcode, found_host, in_pool, host, shared, partition, matched, address, offset,
+               opcode, spid, tag})
   );
 
   // the device region add is done here, beside arbitration, since only the data path uses it
-  assign dpa = {address[39:27] + offset, address[26:0]};
+  assign dpa = matched ? {address[39:27] + offset, address[26:0]} : 40'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -43,15 +43,18 @@ module gfd_inv_arbiter (
   logic [7:0]       candidates;
   logic [7:0]       evict_go;
   logic             evict_any;
-  logic             evict_alone;
   logic [2:0]       evict_bank;
   logic [WIDTH-1:0] evict_data;
+  logic             held_valid;
+  logic [WIDTH-1:0] held_data;
   logic [WIDTH-1:0] probe_data;
   logic [WIDTH-1:0] first_data;
   logic [WIDTH-1:0] entry [STORE];
   logic [WIDTH-1:0] store_out;
   logic [WIDTH-1:0] head_next;
   logic [WIDTH-1:0] head_data;
+  logic [WIDTH-7:0] head_high;
+  logic [5:0]       head_low;
   logic [2:0]       head_origin;
   logic [PW-1:0]    write_ptr;
   logic [PW-1:0]    write_after;
@@ -74,9 +77,10 @@ module gfd_inv_arbiter (
     );
   end
 
-  // The eviction to push is chosen from registers alone. Evictions staged when the oldest probe's
-  // message became ready leave ahead of it, and later ones wait behind it, so an eviction made
-  // before a bank's probe answer is never overtaken.
+  // Evictions staged when the oldest probe's message became ready leave ahead of it, and later
+  // ones wait behind it, so an eviction made before a bank's probe answer is never overtaken. The
+  // staging places sit along the spine, so the chosen eviction is held for a cycle at the queue
+  // before it is pushed, and the message waits until no eviction ahead of it is left in staging.
   assign candidates = order_active ? (order_mask & staged) : staged;
 
   always_comb begin
@@ -92,21 +96,31 @@ module gfd_inv_arbiter (
   end
 
   assign evict_any    = |candidates;
-  assign evict_alone  = (candidates & ~evict_go) == 8'd0;
-  assign message_take = message_valid && evict_alone;
+  assign message_take = message_valid && !evict_any;
 
   assign evict_data = {staged_data[evict_bank][39:8], 32'(staged_data[evict_bank][7:4]) << (4 * evict_bank),
                        16'd0, 12'd0, 5'd0, staged_data[evict_bank][3:0], 3'd2, evict_bank};
+
+  gfd_enable_register #(.WIDTH(WIDTH)) u_held (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (evict_any),
+    .d       (evict_data),
+    .q       (held_data)
+  );
+
   assign probe_data = {message_block, message_mask, message_tag, message_spid, message_host,
                        message_partition, message_kind, 3'd0};
-  assign first_data = evict_any ? evict_data : probe_data;
+  assign first_data = held_valid ? held_data : probe_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       staged       <= '0;
       order_mask   <= '0;
       order_active <= 1'b0;
+      held_valid   <= 1'b0;
     end else begin
+      held_valid <= evict_any;
       for (int b = 0; b < 8; b++) begin
         if (evict_valid[b]) begin
           staged[b] <= 1'b1;
@@ -120,28 +134,28 @@ module gfd_inv_arbiter (
   end
 
   // output queue: eight places for probe messages and one for each bank's eviction
-  // A cycle's eviction is written at the write pointer and its message behind it, so the data of
+  // The held eviction is written at the write pointer and a message behind it, so the data of
   // every place is chosen from registers and only the write enables wait for the message. When
   // the storage is empty the head loads the first of them in the same cycle.
   assign pop       = inv_valid && inv_ready;
   assign head_free = !inv_valid || pop;
-  assign pushes    = 2'(evict_any) + 2'(message_take);
+  assign pushes    = 2'(held_valid) + 2'(message_take);
 
   // the count is moved by the eviction first, since the message and the pop come late
-  assign stored_base = stored + CW'(evict_any);
-  assign head_load = head_free && ((stored != '0) || evict_any || message_take);
+  assign stored_base = stored + CW'(held_valid);
+  assign head_load = head_free && ((stored != '0) || held_valid || message_take);
 
   for (genvar i = 0; i < STORE; i++) begin : g_entry
     logic write_here;
 
-    assign write_here = ((write_ptr == PW'(i)) && (evict_any || message_take))
-                        || ((write_after == PW'(i)) && evict_any && message_take);
+    assign write_here = ((write_ptr == PW'(i)) && (held_valid || message_take))
+                        || ((write_after == PW'(i)) && held_valid && message_take);
 
     gfd_enable_register #(.WIDTH(WIDTH)) u_entry (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (write_here),
-      .d       ((evict_any && (write_ptr == PW'(i))) ? evict_data : probe_data),
+      .d       ((held_valid && (write_ptr == PW'(i))) ? held_data : probe_data),
       .q       (entry[i])
     );
   end
@@ -158,13 +172,24 @@ module gfd_inv_arbiter (
   // the head takes the oldest stored place, or the first push when nothing is stored
   assign head_next = (stored != '0) ? store_out : first_data;
 
-  gfd_enable_register #(.WIDTH(WIDTH)) u_head (
+  // the kind and origin fields reset to zero, so that inv_kind is known from reset on
+  gfd_enable_register #(.WIDTH(WIDTH - 6)) u_head (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (head_load),
-    .d       (head_next),
-    .q       (head_data)
+    .d       (head_next[WIDTH-1:6]),
+    .q       (head_high)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_low <= '0;
+    end else if (head_load) begin
+      head_low <= head_next[5:0];
+    end
+  end
+
+  assign head_data = {head_high, head_low};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -148,8 +148,8 @@ module gfd_probe_merge (
   end
 
   // oldest probe, with the answers of this cycle folded in
-  // The verdict is taken from the table alone. It reaches the top at cycle 7 of the read for
-  // ownership, and the earliest answer at cycle 10, so it is always filed before the last answer.
+  // The verdict is used only once it is registered. It reaches the top at cycle 7 of the read for
+  // ownership, and the earliest answer at cycle 10, so it is always in place before the last answer.
   always_comb begin
     {head_block, head_partition, head_tag, head_spid, head_host} = probe_context[head];
     head_answered = ~head_needed;

@@ -1,6 +1,9 @@
 module gfd_queue #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 12
+  parameter int DEPTH = 12,
+  // low bits of the head register that reset to zero, for fields that must be known while
+  // head_valid is low
+  parameter int RESET_BITS = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -29,6 +32,7 @@ module gfd_queue #(
   logic             head_load;
   logic [WIDTH-1:0] head_next;
   logic [WIDTH-1:0] store_out;
+  logic [WIDTH-RESET_BITS-1:0] head_high;
 
   assign head_free  = !head_valid || pop;
   assign from_store = head_free && (stored != 0);
@@ -78,13 +82,29 @@ module gfd_queue #(
   // head register, loaded from the storage whenever anything is stored
   assign head_next = (stored != 0) ? store_out : push_data;
 
-  gfd_enable_register #(.WIDTH(WIDTH)) u_head (
+  gfd_enable_register #(.WIDTH(WIDTH - RESET_BITS)) u_head (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (head_load),
-    .d       (head_next),
-    .q       (head_data)
+    .d       (head_next[WIDTH-1:RESET_BITS]),
+    .q       (head_high)
   );
+
+  if (RESET_BITS > 0) begin : g_head_reset
+    logic [RESET_BITS-1:0] head_low;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_low <= '0;
+      end else if (head_load) begin
+        head_low <= head_next[RESET_BITS-1:0];
+      end
+    end
+
+    assign head_data = {head_high, head_low};
+  end else begin : g_head_plain
+    assign head_data = head_high;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -57,7 +57,8 @@ module gfd_result_port #(
   // result queue at the east edge
   assign pop = res_valid && res_ready;
 
-  gfd_queue #(.WIDTH(96), .DEPTH(DEPTH)) u_queue (
+  // the status code resets to zero, so that it is known while res_valid is low
+  gfd_queue #(.WIDTH(96), .DEPTH(DEPTH), .RESET_BITS(4)) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),

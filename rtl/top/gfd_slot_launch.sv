@@ -46,8 +46,31 @@ module gfd_slot_launch #(
   logic [11:0]      next_region;
   logic [31:0]      next_block;
   logic [3:0]       next_partition;
+  logic             chosen_valid;
+  logic [7:0]       chosen_source;
+  logic [1:0]       chosen_kind;
+  logic [2:0]       chosen_probe;
   logic             stage_valid [HOP_STAGES + 1];
   logic [WIDTH-1:0] stage_data  [HOP_STAGES + 1];
+
+  // The choice is registered here, and the crossbar runs in the next cycle on the slot data that
+  // the top holds from the same edge. The hop to the bank carries the crossbar, so that the
+  // arbitration cycle ends at these few bits.
+  gfd_enable_register #(.WIDTH(8 + 2 + 3)) u_choice (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (select_valid),
+    .d       ({select_source, select_kind, select_probe}),
+    .q       ({chosen_source, chosen_kind, chosen_probe})
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chosen_valid <= 1'b0;
+    end else begin
+      chosen_valid <= select_valid;
+    end
+  end
 
   // crossbar select, one of sources 0 to 6 at most
   always_comb begin
@@ -59,8 +82,8 @@ module gfd_slot_launch #(
     next_block     = '0;
     next_partition = '0;
     for (int p = 0; p < 4; p++) begin
-      if (select_source[p]) begin
-        next_port      = next_port | ((select_kind == 2'd0) ? 2'(p) : 2'd0);
+      if (chosen_source[p]) begin
+        next_port      = next_port | ((chosen_kind == 2'd0) ? 2'(p) : 2'd0);
         next_host      = next_host | port_host[p][1:0];
         next_opcode    = next_opcode | port_opcode[p][1:0];
         next_shared    = next_shared | port_shared[p];
@@ -69,7 +92,7 @@ module gfd_slot_launch #(
         next_partition = next_partition | port_partition[p];
       end
     end
-    if (select_source[4]) begin
+    if (chosen_source[4]) begin
       next_host      = next_host | current_host;
       next_opcode    = next_opcode | 2'd1;
       next_shared    = 1'b1;
@@ -77,18 +100,18 @@ module gfd_slot_launch #(
       next_block     = next_block | current_block;
       next_partition = next_partition | current_partition;
     end
-    if (select_source[5]) begin
+    if (chosen_source[5]) begin
       next_opcode    = next_opcode | {1'b0, table_write};
       next_region    = next_region | {table_row, 2'b00, table_word};
       next_block     = next_block | table_data;
     end
-    if (select_source[6]) begin
+    if (chosen_source[6]) begin
       next_region    = next_region | {init_row, 4'd0};
     end
 
     // the picked read for ownership overrides the others, its select settles last
-    if (select_source[7]) begin
-      next_port      = (select_kind == 2'd0) ? pick_port : 2'd0;
+    if (chosen_source[7]) begin
+      next_port      = (chosen_kind == 2'd0) ? pick_port : 2'd0;
       next_host      = pick_host;
       next_opcode    = 2'd1;
       next_shared    = 1'b1;
@@ -98,23 +121,10 @@ module gfd_slot_launch #(
     end
   end
 
-  // launch register and spine stages
-  gfd_enable_register #(.WIDTH(WIDTH)) u_launch (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (select_valid),
-    .d       ({select_kind, next_port, next_host, next_opcode, next_shared, next_region,
-               next_block, next_partition, select_probe}),
-    .q       (stage_data[0])
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid[0] <= 1'b0;
-    end else begin
-      stage_valid[0] <= select_valid;
-    end
-  end
+  // spine stages
+  assign stage_valid[0] = chosen_valid;
+  assign stage_data[0]  = {chosen_kind, next_port, next_host, next_opcode, next_shared, next_region,
+                           next_block, next_partition, chosen_probe};
 
   for (genvar s = 1; s <= HOP_STAGES; s++) begin : g_hop
     gfd_enable_register #(.WIDTH(WIDTH)) u_stage (

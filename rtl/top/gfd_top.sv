@@ -130,6 +130,19 @@ module gfd_top (
   logic [31:0] pick_block;
   logic [3:0]  pick_partition;
   logic [4:0]  pick_host;
+  logic [4:0]  held_host      [4];
+  logic [3:0]  held_opcode    [4];
+  logic        held_shared    [4];
+  logic [39:0] held_dpa       [4];
+  logic [3:0]  held_partition [4];
+  logic [1:0]  held_pick_port;
+  logic [1:0]  held_pick_host;
+  logic [31:0] held_pick_block;
+  logic [3:0]  held_pick_partition;
+  logic [1:0]  held_issue_host;
+  logic [31:0] held_issue_block;
+  logic [3:0]  held_issue_partition;
+  logic [7:0]  held_sweep_row;
   logic [1:0]  issue_host;
   logic [31:0] issue_block;
   logic [3:0]  issue_partition;
@@ -408,6 +421,26 @@ module gfd_top (
   assign pick_partition = req_partition[probe_port];
   assign pick_host      = req_host[probe_port];
 
+  // slot data held for the crossbar, which runs in the cycle after the decision
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      held_host[p]      <= req_host[p];
+      held_opcode[p]    <= req_opcode[p];
+      held_shared[p]    <= req_shared[p];
+      held_dpa[p]       <= req_dpa[p];
+      held_partition[p] <= req_partition[p];
+    end
+    held_pick_port       <= probe_port;
+    held_issue_host      <= issue_host;
+    held_issue_block     <= issue_block;
+    held_issue_partition <= issue_partition;
+    held_sweep_row       <= sweep_row;
+  end
+
+  assign held_pick_host      = held_host[held_pick_port][1:0];
+  assign held_pick_block     = held_dpa[held_pick_port][39:8];
+  assign held_pick_partition = held_partition[held_pick_port];
+
   // request crossbar and launch registers
   for (genvar b = 0; b < 8; b++) begin : g_launch
     gfd_slot_launch #(.HOP_STAGES(HOP_STAGES)) u_launch (
@@ -418,23 +451,23 @@ module gfd_top (
       .select_source     (select_source[b]),
       .select_kind       (select_kind[b]),
       .select_probe      (select_probe[b]),
-      .port_host         (req_host),
-      .port_opcode       (req_opcode),
-      .port_shared       (req_shared),
-      .port_dpa          (req_dpa),
-      .port_partition    (req_partition),
-      .current_host      (issue_host),
-      .current_block     (issue_block),
-      .current_partition (issue_partition),
-      .pick_port         (probe_port),
-      .pick_host         (pick_host[1:0]),
-      .pick_block        (pick_block),
-      .pick_partition    (pick_partition),
+      .port_host         (held_host),
+      .port_opcode       (held_opcode),
+      .port_shared       (held_shared),
+      .port_dpa          (held_dpa),
+      .port_partition    (held_partition),
+      .current_host      (held_issue_host),
+      .current_block     (held_issue_block),
+      .current_partition (held_issue_partition),
+      .pick_port         (held_pick_port),
+      .pick_host         (held_pick_host),
+      .pick_block        (held_pick_block),
+      .pick_partition    (held_pick_partition),
       .table_write       (table_write),
       .table_row         (table_row),
       .table_word        (table_word),
       .table_data        (table_data),
-      .init_row          (sweep_row),
+      .init_row          (held_sweep_row),
       .slot_valid        (slot_valid[b]),
       .slot_kind         (slot_kind[b]),
       .slot_port         (slot_port[b]),
