@@ -16,6 +16,10 @@ free_test_controls
 check_macros
 check_supplies
 
-global_placement -timing_driven -density $place_density
+# The arbitration cone reaches from the port stages at the west edge to every
+# bank's launch unit, and with the stock net weights the placer spread it over
+# 250 um, putting 140 to 170 ps of wire into its worst paths. The critical
+# nets get up to four times the weight of the others.
+global_placement -timing_driven -density $place_density -timing_driven_net_weight_max $timing_net_weight_max
 
 write_db $::env(TOP_OUT)

@@ -47,3 +47,4 @@ set pin_group_gap 1.0
 # placement
 set tap_distance 25
 set place_density 0.45
+set timing_net_weight_max 4

@@ -51,6 +51,8 @@ module gfd_arbiter #(
   logic [HOLD_WINDOW-1:0] window      [8];
   logic [7:0]             room_one;
   logic [7:0]             room_two;
+  logic [7:0]             room_one_q;
+  logic [7:0]             room_two_q;
   logic [7:0]             directory_ok;
   logic [1:0]             round       [8];
   logic [1:0]             probe_round;
@@ -166,15 +168,22 @@ module gfd_arbiter #(
     assign room_one[b] = window[b][0] ? room[1] : room[0];
     assign room_two[b] = window[b][0] ? room[2] : room[1];
 
+    // The room is registered and this cycle's slot is read back from the window, so the
+    // arbitration's last gates end at the window and room registers rather than at one
+    // register placed beside every user of directory_ok.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        older_count     <= '0;
-        directory_ok[b] <= 1'b0;
+        older_count   <= '0;
+        room_one_q[b] <= 1'b0;
+        room_two_q[b] <= 1'b0;
       end else begin
-        older_count     <= older;
-        directory_ok[b] <= room_two[b] || (room_one[b] && !directory_slot[b]);
+        older_count   <= older;
+        room_one_q[b] <= room_one[b];
+        room_two_q[b] <= room_two[b];
       end
     end
+
+    assign directory_ok[b] = room_two_q[b] || (room_one_q[b] && !window[b][0]);
 
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen) begin
