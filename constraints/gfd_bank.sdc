@@ -55,40 +55,58 @@ if {[info exists ::env(TIMING_VIEW)]} {
 set_load 10 [all_outputs]
 
 # port budgets
-# every slot, verdict, credit and injection input comes from a register on the
-# top's spine, one hop of about 560 um of buffered M4 or M6 from the farthest
-# bank. At SS, with the platform's M4 resistance and capacitance and an LVT
-# BUFx12f every 95 um, the hop takes about 365 ps including the launching
-# flop, 385 ps with the late derate. Another 50 ps cover the skew between the
-# top's launch register and the bank's registers and 65 ps the detour into the
-# bank's pins, so the inputs get 500 ps. The outputs go back over a similar hop into the result crossbar and
-# the top's port registers (335 ps of wire, 60 ps of crossbar, 20 ps of setup
-# and the same 50 ps of skew), also rounded up to 500 ps. The bank keeps 470 ps
-# at each side, where it has only its port registers and their hold buffers.
-# The minimum delays are 0, so the bank closes hold by itself and the top's
-# flop and wire delay stay as margin. These budgets stand until the top's
-# spine is placed.
+# The budgets are the top's share of each cycle, read from four placements of
+# the top at SS and FF with ideal clocks over all eight bank copies (runs
+# record top_place_2, section Bank port budgets). A maximum is the latest
+# arrival at an input, or the time from an output to the top's capture, plus
+# 30 ps for the skew between the top's registers and the bank's mean arrival,
+# rounded up to 10 ps. A minimum is the earliest arrival at FF less 30 ps,
+# rounded down to 10 ps and at least 0, so that hold repair pads only what
+# the top does not already give.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# spine interface
-set spine_inputs [get_ports {rst_n slot_* verdict_valid verdict_probe* verdict_grant evict_credit inject_valid inject_double inject_bit_*}]
-set spine_outputs [get_ports {verdict_out_* table_rdata* result_* ret_* error_* corrected_valid inject_done fill_*}]
-set_input_delay {*}$core -max 500 $spine_inputs
-set_input_delay {*}$core -min 0 $spine_inputs
-set_output_delay {*}$core -max 500 $spine_outputs
-set_output_delay {*}$core -min 0 $spine_outputs
+proc bank_inputs {names min max} {
+  global core
+  set ports [get_ports $names]
+  set_input_delay {*}$core -max $max $ports
+  set_input_delay {*}$core -min $min $ports
+}
+
+proc bank_outputs {names max} {
+  global core
+  set ports [get_ports $names]
+  set_output_delay {*}$core -max $max $ports
+  set_output_delay {*}$core -min 0 $ports
+}
+
+# slot launch
+bank_inputs {slot_valid slot_kind* slot_probe*} 0 400
+bank_inputs {slot_port* slot_opcode* slot_shared} 30 660
+bank_inputs {slot_host* slot_region* slot_block* slot_partition*} 30 840
+
+# verdicts, credits, injection, reset
+bank_inputs {verdict_valid verdict_probe* verdict_grant} 30 580
+bank_inputs evict_credit 0 440
+bank_inputs {inject_valid inject_double inject_bit_*} 0 550
+bank_inputs rst_n 40 560
+
+# results, probe answers and reports
+bank_outputs {result_*} 790
+bank_outputs {verdict_out_*} 650
+bank_outputs {table_rdata*} 690
+bank_outputs {ret_*} 420
+bank_outputs {error_* corrected_valid inject_done} 440
+bank_outputs {fill_*} 250
 
 # scan chains
-# the top's scan ports are timed at 4 ns in shift and up to 500 ps of the
+# In shift the top's scan ports are timed at 4 ns and up to 500 ps of the
 # top's wiring lie between them and the bank's, so the bank gives them 4.5 ns.
-# In func the chains stand still and their ports take the spine's budget.
+# In func the chains stand still and their ports take the measured budgets.
 if {$mode eq "func"} {
-  set scan_budget 500
+  bank_inputs {scan_in*} 30 560
+  bank_outputs {scan_out*} 630
 } else {
-  set scan_budget 4500
+  bank_inputs {scan_in*} 0 4500
+  bank_outputs {scan_out*} 4500
 }
-set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]

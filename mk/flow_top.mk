@@ -9,6 +9,10 @@ TOP_LOGS     := $(TOP_BUILD)/logs
 TOP_REPORTS  := $(TOP_BUILD)/reports
 TOP_RTL      ?= rtl/bank/gfd_bank_pkg.sv $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 TOP_SDC      ?= constraints/gfd_top.sdc
+# ABC maps the top for 700 ps rather than the 1000 ps period: the placed spine
+# adds about 250 ps of wire and repeaters to each cycle of the west end, and
+# the placement repair cannot recover that from a netlist mapped for 1000 ps
+TOP_SYNTH_CLOCK_PS ?= 700
 TOP_BANK_RTL ?= rtl/bank/gfd_bank_pkg.sv $(filter-out rtl/bank/gfd_bank_pkg.sv,$(sort $(wildcard rtl/bank/*.sv))) \
                 $(sort $(wildcard rtl/common/*.sv))
 
@@ -16,11 +20,22 @@ TOP_COMMON   := flow/common/platform.tcl flow/common/load.tcl flow/common/checks
                 flow/common/rc.tcl flow/common/tracks.tcl
 TOP_SETTINGS := flow/gfd_top/settings.tcl $(TOP_COMMON)
 
-# bank views, written from the bank's placed database until it is routed
-VIEW_SOURCE  ?= $(BUILD)/gfd_bank/6_place.odb
+# bank views, from the routed bank with its parasitics; CI, which does not
+# route, sets VIEW_STAGE=place for views from the placed bank
+VIEW_STAGE   ?= final
+ifeq ($(VIEW_STAGE),final)
+VIEW_SOURCE  := $(BUILD)/gfd_bank/6_final.odb
+VIEW_SPEF    := $(BUILD)/gfd_bank/6_final.spef
+VIEW_GDS_SOURCE := $(BUILD)/gfd_bank/6_final.gds
+else
+VIEW_SOURCE  := $(BUILD)/gfd_bank/6_place.odb
+VIEW_SPEF    :=
+VIEW_GDS_SOURCE :=
+endif
 VIEW_DIR     := $(BUILD)/gfd_bank/views
 VIEW_LEF     := $(VIEW_DIR)/gfd_bank.lef
 VIEW_LIBS    := $(VIEW_DIR)/gfd_bank_ss.lib $(VIEW_DIR)/gfd_bank_tt.lib $(VIEW_DIR)/gfd_bank_ff.lib
+VIEW_GDS     := $(if $(VIEW_GDS_SOURCE),$(VIEW_DIR)/gfd_bank.gds)
 BANK_VIEW_SDC ?= constraints/gfd_bank.sdc
 
 TOP_ENV = FLOW_DIR=flow THREADS=$(TOP_THREADS) QT_QPA_PLATFORM=offscreen TOP_NETLIST=$(TOP_BUILD)/1_synth.v \
@@ -37,9 +52,9 @@ define top_stage
 	@mv $(3).tmp $(3)
 endef
 
-.PHONY: bank-views top-synth top-floorplan top-banks top-pins top-pdn top-gpl top-place top-route top-clean
+.PHONY: bank-views top-synth top-floorplan top-banks top-pins top-pdn top-gpl top-place top-budgets top-route top-clean
 
-bank-views: $(VIEW_LEF) $(VIEW_LIBS)
+bank-views: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_GDS)
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-banks: $(TOP_BUILD)/3_banks.odb
@@ -47,13 +62,15 @@ top-pins: $(TOP_BUILD)/4_pins.odb
 top-pdn: $(TOP_BUILD)/5_pdn.odb
 top-gpl: $(TOP_BUILD)/6_1_gpl.odb
 top-place: $(TOP_BUILD)/6_place.odb
+top-budgets: $(TOP_REPORTS)/bank_budgets_ss.txt $(TOP_REPORTS)/bank_budgets_ff.txt
 top-route: $(TOP_BUILD)/7_groute.odb
 
 # bank views
 # Each Liberty corner is written in a session of its own, because with several
 # corners loaded every view gets the slow corner's clock-to-output.
-$(STAMPS)/bank_views.sha: FORCE
-	@$(STAMP) $@ flow/views/abstract.tcl flow/views/timing_model.tcl $(TOP_COMMON) $(BANK_VIEW_SDC) $(VIEW_SOURCE)
+$(STAMPS)/bank_views.sha: $(VIEW_SOURCE) FORCE
+	@$(STAMP) $@ --var VIEW_STAGE=$(VIEW_STAGE) flow/views/abstract.tcl flow/views/timing_model.tcl $(TOP_COMMON) \
+	  $(BANK_VIEW_SDC) $(VIEW_SOURCE) $(VIEW_SPEF)
 
 $(VIEW_LEF): $(STAMPS)/bank_views.sha
 	@mkdir -p $(VIEW_DIR) $(TOP_LOGS)
@@ -66,15 +83,27 @@ $(VIEW_LEF): $(STAMPS)/bank_views.sha
 $(VIEW_DIR)/gfd_bank_%.lib: $(STAMPS)/bank_views.sha
 	@mkdir -p $(VIEW_DIR) $(TOP_LOGS)
 	@echo "views: timing model $*"
-	@FLOW_DIR=flow VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SDC=$(BANK_VIEW_SDC) VIEW_CORNER=$* VIEW_WORK=$(VIEW_DIR)/work_$* \
+	@FLOW_DIR=flow VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(BANK_VIEW_SDC) VIEW_CORNER=$* \
+	  VIEW_WORK=$(VIEW_DIR)/work_$* \
 	  VIEW_OUT=$@.tmp $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) \
 	  -exit flow/views/timing_model.tcl > $(TOP_LOGS)/view_timing_$*.log 2>&1 \
 	  || { tail -n 40 $(TOP_LOGS)/view_timing_$*.log; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
+ifneq ($(VIEW_GDS_SOURCE),)
+$(STAMPS)/bank_view_gds.sha: $(VIEW_GDS_SOURCE) FORCE
+	@$(STAMP) $@ $(VIEW_GDS_SOURCE)
+
+$(VIEW_GDS): $(STAMPS)/bank_view_gds.sha
+	@mkdir -p $(VIEW_DIR)
+	@cp $(VIEW_GDS_SOURCE) $@.tmp
+	@mv $@.tmp $@
+endif
+
 # synthesis, with the bank as a black box of its RTL's ports
 $(STAMPS)/top_synth.sha: FORCE
-	@$(STAMP) $@ flow/synth/synth.tcl flow/gfd_top/bank_box.tcl flow/common/platform.tcl $(TOP_RTL) $(TOP_BANK_RTL)
+	@$(STAMP) $@ --var TOP_SYNTH_CLOCK_PS=$(TOP_SYNTH_CLOCK_PS) flow/synth/synth.tcl flow/gfd_top/bank_box.tcl \
+	  flow/common/platform.tcl $(TOP_RTL) $(TOP_BANK_RTL)
 
 $(TOP_BUILD)/1_synth.v: $(STAMPS)/top_synth.sha
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
@@ -82,7 +111,7 @@ $(TOP_BUILD)/1_synth.v: $(STAMPS)/top_synth.sha
 	@FLOW_DIR=flow BANK_RTL="$(TOP_BANK_RTL)" BANK_BOX=$(TOP_BUILD)/gfd_bank_box.v \
 	  $(YOSYS) -c flow/gfd_top/bank_box.tcl > $(TOP_LOGS)/bank_box.log 2>&1 || { tail -n 40 $(TOP_LOGS)/bank_box.log; exit 1; }
 	@start=$$(date +%s); FLOW_DIR=flow SYNTH_TOP=gfd_top SYNTH_RTL="$(TOP_BUILD)/gfd_bank_box.v $(TOP_RTL)" SYNTH_PARAMS= \
-	  SYNTH_CLOCK_PS=1000 SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(TOP_REPORTS)/synth \
+	  SYNTH_CLOCK_PS=$(TOP_SYNTH_CLOCK_PS) SYNTH_NETLIST=$@.tmp SYNTH_REPORTS=$(TOP_REPORTS)/synth \
 	  $(YOSYS) -c flow/synth/synth.tcl > $(TOP_LOGS)/synth.log 2>&1 || { tail -n 40 $(TOP_LOGS)/synth.log; exit 1; }; \
 	  echo "top: synth took $$(( $$(date +%s) - start )) s"
 	@mv $@.tmp $@
@@ -136,6 +165,18 @@ $(TOP_BUILD)/6_place.odb: $(STAMPS)/top_place.sha
 	@cat $(TOP_REPORTS)/summary.txt
 	@QT_QPA_PLATFORM=offscreen TOP_IN=$@ TOP_PICTURES=$(TOP_BUILD) $(OPENROAD) -no_init -no_splash -exit \
 	  flow/gfd_top/images.tcl > $(TOP_LOGS)/images_place.log 2>&1 || { tail -n 20 $(TOP_LOGS)/images_place.log; exit 1; }
+
+# the top's share of the cycle at every bank pin, one session a corner, from
+# which the bank's port budgets are set
+$(STAMPS)/top_budgets.sha: $(TOP_BUILD)/6_place.odb $(VIEW_LIBS) FORCE
+	@$(STAMP) $@ flow/gfd_top/budgets.tcl $(TOP_SETTINGS) $(TOP_SDC) $(VIEW_LIBS) $(TOP_BUILD)/6_place.odb
+
+$(TOP_REPORTS)/bank_budgets_%.txt: $(STAMPS)/top_budgets.sha
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@corner=$$(echo $* | tr a-z A-Z); $(TOP_ENV) TOP_IN=$(TOP_BUILD)/6_place.odb BANK_LIB=$(VIEW_DIR)/gfd_bank_$*.lib \
+	  BUDGET_CORNER=$$corner BUDGET_OUT=$@.tmp $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) \
+	  -exit flow/gfd_top/budgets.tcl > $(TOP_LOGS)/budgets_$*.log 2>&1 || { tail -n 20 $(TOP_LOGS)/budgets_$*.log; exit 1; }
+	@mv $@.tmp $@
 
 # global routing of the placed top, congestion of the spine
 $(STAMPS)/top_groute.sha: $(TOP_BUILD)/6_place.odb $(VIEW_LIBS) FORCE

@@ -21,6 +21,13 @@ set view_sdc $::env(VIEW_WORK)/view.sdc
 set handle [open $view_sdc w]
 puts -nonewline $handle $text
 close $handle
+
+# a routed bank gives its extracted wires and its built tree; a placed one
+# (CI) the placement's estimate with ideal clocks
+set routed [expr {$::env(VIEW_SPEF) ne ""}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 set ::env(TIMING_VIEW) 1
 read_constraints $view_sdc
 
@@ -30,7 +37,11 @@ read_constraints $view_sdc
 free_test_controls
 source $::env(FLOW_DIR)/common/rc.tcl
 
-# wire estimate from placement, until the bank is routed
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(VIEW_SPEF)
+  report_parasitic_annotation
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name gfd_bank_[string tolower $corner] -cell_name gfd_bank $::env(VIEW_OUT)
