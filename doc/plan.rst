@@ -27,7 +27,7 @@ partition         ``gfd_bank``, instances ``u_bank0`` to ``u_bank7``
 core clock        ``clk``, 1.0 GHz, reset ``rst_n``
 APB clock         ``pclk``, 100 MHz, asynchronous to ``clk``, reset ``presetn``
 timing modes      ``func`` and ``shift``
-sizing parameter  ``DIR_WAYS`` of ``gfd_bank``, 4 in this release, 3 to 6 allowed
+sizing parameter  ``DIR_WAYS`` of ``gfd_bank``, 5 in this release, 3 to 6 allowed
 ================  ===============================================================
 
 Operation
@@ -583,10 +583,28 @@ What the models leave out is stated in the models document.
 Sign-off runs the bench on the RTL and on the netlists, from random starts and
 from all ones. A four-state run in Icarus, with a memory model whose writes
 replace the word, checks that no control output is unknown after reset, and a
-scan shift simulation runs through every chain. CI runs the lock, design and
-bench checks on every landing, with mutants from the first landing whose bench
-passes and coverage from RTL freeze on, the flow through global placement of
-the bank, the early constraint checks of every level, and the check of the
-placed design against this floorplan. Figures measured by runs are kept in the run records, each
+scan shift simulation runs through every chain. CI runs the lock, design,
+bench, coverage and mutant checks at both levels on every landing, the
+four-state run, the flow through global placement of the bank, the early
+constraint checks of every level, the check of the placed design against this
+floorplan, and the negative tests of the target scripts.
+
+Three mutants of the top survive the bench. Each changes behaviour that the
+interface specification leaves free or that no port can show, so the bench
+has nothing to check.
+
+=========  ==============================================  ==================================================
+Mutant     Change                                          Why no test can see it
+=========  ==============================================  ==================================================
+23         one bit of ``core_rdata`` set while a grant     ``apb_rdata`` is defined only in a read transfer
+           table write is applied
+96         ``core_error`` loaded from the address decode   the flag is taken only with the acknowledge, and
+           in every state, not only in APPLY               the decode of the held address does not change
+                                                           while a request is pending
+109        one arbiter's round-robin pointer reset to a    which port goes first on one bank is free
+           different port
+=========  ==============================================  ==================================================
+
+Figures measured by runs are kept in the run records, each
 with the run that produced it. The figures in this plan are derived, not
 measured.

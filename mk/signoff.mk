@@ -2,7 +2,7 @@
 
 SIGNOFF         ?= signoff
 SIGNOFF_JOBS    ?= 8
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-function signoff-function-bank signoff-function-top early-bank early-top
 

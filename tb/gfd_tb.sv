@@ -244,7 +244,7 @@ module gfd_tb;
   endtask
 
   // traffic
-  task automatic drain(int limit = 4000);
+  task automatic drain(int limit = 4000, int settle = 12);
     int waited = 0;
     while (!sb.idle() && waited < limit) begin
       @(posedge clk);
@@ -256,7 +256,7 @@ module gfd_tb;
       sb.report_leftovers();
       verdict();
     end
-    cycles(12);
+    cycles(settle);
   endtask
 
   task automatic verdict();
@@ -882,9 +882,77 @@ module gfd_tb;
     register_check(REG_INJECT);
   endtask
 
+  task automatic arm(int bank, int bit_a, int bit_b = -1);
+    bit double_error = bit_b >= 0;
+    register_write(REG_INJECT, {10'd0, 6'(double_error ? bit_b : 0), 2'd0, 6'(bit_a), 3'd0, 3'(bank), double_error, 1'b1});
+  endtask
+
+  // The next injection is armed as soon as the result is in. The write-back has then left the
+  // way queue, and the APB transfer takes far longer than that to reach the core.
+  task automatic quick_read(int port, int host, bit [55:0] address);
+    gfd_request r = sb.send(port, address, spid_of(host), OP_READ);
+    drain(4000, 0);
+  endtask
+
+  // Every bit of every way of every bank takes a single error. Each lookup corrects the flip
+  // before it, and its write-back of the corrected word takes the next one.
+  task automatic single_error_sweep(bit [7:0] set);
+    int ways = sb.model.ways;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < ways; w++)
+        quick_read(w % 4, 4 * b, d0(0, 900 + w, set));
+      for (int w = 0; w < ways; w++) begin
+        // the first read comes from a second host, so that the word changes and is written
+        for (int position = 0; position < 40; position++) begin
+          int host = position == 0 ? 4 * b + 1 : 4 * b;
+          arm(b, position);
+          quick_read((b + position) % 4, host, d0(0, 900 + w, set));
+        end
+        quick_read(b % 4, 4 * b, d0(0, 900 + w, set));
+      end
+      register_check(REG_ERR_COUNT);
+    end
+  endtask
+
+  // an uncorrectable word in each upper way in turn, so that the logged way changes every time
+  task automatic logged_ways(int bank, bit [7:0] set, bit [7:0] probed_set);
+    int ways = sb.model.ways;
+    int host = 4 * bank;
+    for (int w = 0; w < ways - 1; w++)
+      quick_read(w % 4, host, d0(1, 940 + w, set));
+    arm(bank, 5, 17);
+    quick_read(0, host, d0(1, 940 + ways - 1, set));
+    register_write(REG_ERR_STATUS, 32'h1);
+    for (int w = ways - 2; w >= 0; w--) begin
+      if (w > 0)
+        arm(bank, 2 + w, 30 - w);
+      quick_read(w % 4, host + 1, d0(1, 940 + w, set));
+      register_check(REG_ERR_STATUS);
+      if (w > 0)
+        register_write(REG_ERR_STATUS, 32'h1);
+    end
+
+    // one probe meets way 3 of bank 2 and way 1 of bank 5, first over a logged entry and then alone
+    for (int w = 0; w < 3; w++)
+      quick_read(w % 4, 8, d0(1, 950 + w, probed_set));
+    arm(2, 11, 36);
+    quick_read(3, 8, d0(1, 953, probed_set));
+    quick_read(0, 20, d0(1, 954, probed_set));
+    arm(5, 1, 24);
+    quick_read(1, 20, d0(1, 955, probed_set));
+    one(2, 1, OP_OWN, d0(1, 956, probed_set));
+    register_check(REG_ERR_STATUS);
+    register_write(REG_ERR_STATUS, 32'h1);
+    one(3, 2, OP_OWN, d0(1, 957, probed_set));
+    register_check(REG_ERR_STATUS);
+    register_check(REG_ERR_COUNT);
+    register_write(REG_ERR_STATUS, 32'h1);
+  endtask
+
   task automatic test_ecc();
     int ways;
     gfd_request r;
+    watchdog_cycles = 200000;
     bring_up();
     ways = sb.model.ways;
 
@@ -999,6 +1067,9 @@ module gfd_tb;
     one(1, 25, OP_READ, d0(0, 8, 8'h16));
     register_check(REG_ERR_COUNT);
     register_check(REG_INJECT);
+
+    logged_ways(6, 8'h6d, 8'h6c);
+    single_error_sweep(8'h5a);
     finish_run();
   endtask
 
