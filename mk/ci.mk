@@ -1,8 +1,13 @@
 # the test command of the README: everything CI runs on a landing
 
-.PHONY: ci early-bank early-top
+.PHONY: ci ci-checks early-bank early-top
 
-ci: model-test trace-check signoff-function bank-place bank-check early-bank bank-views early-top
+# CI does not route, so the top reads views of the placed bank
+ci:
+	$(MAKE) ci-checks VIEW_STAGE=place
+
+ci-checks: model-test trace-check fourstate signoff-function bank-place bank-check early-bank bank-views early-top \
+    top-banks targets-negative
 	@echo "ci: all checks passed"
 
 early-bank: $(BUILD)/gfd_bank/6_place.odb
