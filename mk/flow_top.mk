@@ -146,6 +146,18 @@ $(STAMPS)/top_pdn.sha: $(TOP_BUILD)/4_pins.odb FORCE
 $(TOP_BUILD)/5_pdn.odb: $(STAMPS)/top_pdn.sha
 	$(call top_stage,flow/gfd_top/pdn.tcl,$(TOP_BUILD)/4_pins.odb,$@,pdn)
 
+# The sign-off configuration reads the feed points from a committed copy.
+# top-power-sources refreshes it, and top-power-check fails when it differs
+# from what the grid gives.
+.PHONY: top-power-sources top-power-check
+top-power-sources: $(TOP_BUILD)/5_pdn.odb
+	cp $(TOP_REPORTS)/power_sources.toml signoff/gfd_top.power.toml
+
+top-power-check: $(TOP_BUILD)/5_pdn.odb
+	@cmp $(TOP_REPORTS)/power_sources.toml signoff/gfd_top.power.toml \
+	  || { echo "signoff/gfd_top.power.toml differs from the grid's feed points: make top-power-sources"; exit 1; }
+	@echo "top-power-check: feed points match the grid"
+
 # global placement
 $(STAMPS)/top_gpl.sha: $(TOP_BUILD)/5_pdn.odb $(VIEW_LIBS) FORCE
 	@$(STAMP) $@ flow/gfd_top/global_place.tcl $(TOP_SETTINGS) $(TOP_SDC) $(VIEW_DIR)/gfd_bank_ss.lib \

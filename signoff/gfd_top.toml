@@ -1,4 +1,4 @@
-include = "signoff/gfd_top.limits.toml"
+include = ["signoff/gfd_top.limits.toml", "signoff/gfd_top.power.toml"]
 design = "designs/gfd_top.json"
 patience = 4
 
@@ -71,8 +71,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains after floorplanning"
 
+# the bump grid's feed points are in the included power file
 [power]
 workload = "test=workload"
-# sources.VDD and sources.VSS are still to come: the M9 feed points of the
-# bump grid, which the top's power grid fixes. Until they are listed the
-# drop is read from the grid's own top straps, which shows far too little.
