@@ -13,6 +13,12 @@ way-count         bank     e400650   synthesis       --         --             -
 bank-place-4w     bank     51f38f8   placement       +57.6      0              --      --        --     18,585 cells     bank_place_trial       
 top-groute-1      top      ca6c466   global route    -659       -1,585         --      0         --     50,855 cells     top_place_trial       
 bank-route-1      bank     e400650   GDS, sign-off   -9.5       -0.028         -6.8    0         0      28,101 cells     bank_route_1       
+top-place-2r1     top      1c997da   placement       -99.7      --             --      --        --     --               top_place_2
+top-place-2r2     top      12f18fc   placement       -108.9     --             --      --        --     --               top_place_2
+top-place-2r3     top      575d8fd   placement       -67.3      -0.578         --      --        --     --               top_place_2
+top-place-2r4     top      575d8fd   placement       -39.0      -0.323         --      --        --     51,707 cells     top_place_2
+bank-route-2      bank     363e271   GDS, sign-off   -3.9       -0.006         -2.1    0         0      27,541 cells     bank_route_2
+top-place-2       top      363e271   placement       -57.3      -0.619         --      --        --     51,839 cells     top_place_2
 ================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
 
 Each record is the file of its name in this folder.

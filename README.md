@@ -14,7 +14,7 @@ copies of one hardened partition, `gfd_bank` (`u_bank0` to `u_bank7`). Each
 bank serves four hosts with a 256x128 grant SRAM and five 256x64 directory
 ways.
 
-![The top after placement and global route](runs/img/top_place_groute.png)
+![The top after placement](runs/img/top_place_2.png)
 
 ## Targets
 
@@ -23,38 +23,38 @@ The design is not signed off.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank -9.5 ps routed and extracted; top -152 ps placed (RTL still being restructured) | bank-route-1; top figure from the working placement of commit 74abff3, no record yet |
-| Hold at SS and FF | met | bank +7.3 ps at SS, -6.8 ps at FF; top not run | bank-route-1 |
+| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank -3.9 ps routed and extracted; top -57.3 ps placed with ideal clocks (-39.0 ps in the run before, with views of the placed bank) | bank-route-2; top-place-2, top-place-2r4 |
+| Hold at SS and FF | met | bank +13.0 ps at SS, -2.1 ps at FF; top not run | bank-route-2 |
 | Latency to result or invalidation | at most 12 cycles | 12 for every bank (results 10, invalidations 12) | bench latency run |
 | Throughput, sustained workload | 4000 requests a kilocycle | 4000 | bench workload run |
-| Clock insertion delay | at most 600 ps | bank 242 ps at SS; top tree not built | bank-route-1 |
-| Clock skew across the domain | at most 100 ps | bank 83 ps; top not built | bank-route-1 |
-| Port registers against mean arrival | within 30 ps (sign-off, ASAP7) | bank 18 ps | bank-route-1 |
-| SLVT share | at most 25% of cells | bank 2.2% routed; top 6.6% placed | bank-route-1, top-groute-1 |
-| Hold-buffer share | under 10% of cell area | bank 7.45% | bank-route-1 |
-| Partition utilization | 54% | 54.0% placed, 57.2% routed | bank-route-1 |
+| Clock insertion delay | at most 600 ps | bank 230 ps at SS; top tree not built | bank-route-2 |
+| Clock skew across the domain | at most 100 ps | bank 52 ps; top not built | bank-route-2 |
+| Port registers against mean arrival | within 30 ps (sign-off, ASAP7) | bank 12.5 ps | bank-route-2 |
+| SLVT share | at most 25% of cells | bank 2.7% routed; top 4.7% placed | bank-route-2, top-place-2 |
+| Hold-buffer share | under 10% of cell area | bank 6.24% | bank-route-2 |
+| Partition utilization | 54% | 53.8% placed, 56.6% routed | bank-route-2 |
 | Channels between partitions | at most 12 um | 8.6 to 8.7 um | top-groute-1 |
-| Layers | bank M1-M6, top M7, M8-M9 power | bank routed on M2-M6; top grid M5-M9 | bank-route-1, top-groute-1 |
-| IR drop | 3% a rail (1% bank, 2% top) | bank 0.29%; top not run | bank-route-1 |
-| Bank size | about 22,000 cells | 23,089 cells at five ways (synthesis) | way-count |
-| Top size | about 17,000 cells | 44,590 cells (synthesis) | way-count |
+| Layers | bank M1-M6, top M7, M8-M9 power | bank routed on M2-M6; top grid M5-M9 | bank-route-2, top-groute-1 |
+| IR drop | 3% a rail (1% bank, 2% top) | bank 0.44%; top not run | bank-route-2 |
+| Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis) | bank-route-2 |
+| Top size | about 17,000 cells | 48,000 cells (synthesis for 700 ps) | top-place-2 |
 
 ## Status
 
 Closed: the interface specification, the plan, the design review table,
 the Murphi models of the messages and of one bank's pipeline, the Python
 reference model and its trace check (no mismatch on any bench run), the
-RTL of both levels, the self-checking bench (all twelve runs pass), the
-constraints of both modes, the bank's flow to GDS with DRC and LVS clean,
-and the top's flow through global route.
+RTL of both levels, the self-checking bench (all twelve runs pass, mutants
+and coverage in CI), the four-state run, the constraints of both modes with
+the bank's port budgets measured on the placed top, the bank's flow to GDS
+with DRC and LVS clean, the top's flow through placement, and the scripts for
+the targets that sign-off does not measure.
 
 Open, each with its figure in `signoff/pending` or the run records: the
-bank's last 9.5 ps of setup and 6.8 ps of FF hold, five unbuffered ports
-and eight slew misses (fixes in the placement stage not yet routed); the
-top's setup at SS; the top's clock tree, routing, GDS and sign-off; the
-four-state run (Icarus rejected one enum assignment, now rewritten, and
-result codes are unknown until the first result); flat timing; RTL freeze
-and coverage in CI.
+bank's last 3.9 ps of setup, 2.1 ps of FF hold and one net over the slew
+limit (for the ECO stage); the top's setup at SS, 57 ps at placement; the
+top's clock tree, routing, GDS and sign-off; flat timing; the clock insertion
+and skew script; RTL freeze.
 
 ## Running
 
@@ -63,15 +63,18 @@ The test command, which `.ci/run` calls after installing its packages:
     make ci
 
 It runs the reference model's tests, the trace check of every bench run
-against the reference model, the sign-off lock, design, bench and mutant
-checks at both levels, the bank's flow through placement, the floorplan
-check, and the early sign-off checks of both levels. On a clean checkout
-it took 22 minutes, most of it in the mutant runs.
+against the reference model, the four-state run, the sign-off lock, design,
+bench, coverage and mutant checks at both levels, the bank's flow through
+placement, the floorplan check, the early sign-off checks of both levels, the
+top through bank placement, and the negative tests of the target scripts.
 
 Other targets: `make model` (the Murphi models; needs the rumur package),
 `make bank-place`, `make bank-final bank-gds`, `make top-route`,
 `make bank-check`, `make scan-check-bank`, `make fourstate`,
-`make trace-check`.
+`make trace-check`, `make top-budgets` (the top's share of each bank pin's
+cycle, from which the bank's port budgets are set), `make targets` (the
+target scripts on the routed databases) and `make top-power-sources` (the
+bump feed points for sign-off, from the top's power grid).
 
 The project needs these tools on the machine: `signoff` (the sign-off
 command), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog,
