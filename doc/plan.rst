@@ -444,8 +444,17 @@ M6 track the 54 um edge holds 796 pins.
 
 The spine's one-cycle hops (the launch registers to the far banks' slot pins,
 bank 0's result pins to the east edge, the east banks' return pins to the
-west end) are at most about 450 um each and are buffered on M4 and M6. Each
-bank's ports are budgeted from the top's placed spine (planned).
+west end) are at most about 450 um each and are buffered on M4 and M6.
+
+The bank's port delays are the top's share of each cycle, measured on placed
+tops (``make top-budgets``) over all eight copies with ideal clocks. An input's
+maximum is the latest arrival at its pin at SS, and an output's is the time
+from its pin to the top's capture register. Each takes the worst of several
+placements plus 30 ps for the skew between the top's registers and the bank's
+mean arrival, rounded up to 10 ps. An input's minimum is its earliest arrival
+at FF less 30 ps, rounded down to 10 ps and not below 0. The bank's
+constraints list the values by interface, and the run records give the
+placements they came from.
 
 Clocking
 --------

@@ -67,6 +67,8 @@ against the reference model, the four-state run, the sign-off lock, design,
 bench, coverage and mutant checks at both levels, the bank's flow through
 placement, the floorplan check, the early sign-off checks of both levels, the
 top through bank placement, and the negative tests of the target scripts.
+On a clean checkout, with other runs on the machine, it took 22 minutes
+(1,292 s), most of it in the mutant runs.
 
 Other targets: `make model` (the Murphi models; needs the rumur package),
 `make bank-place`, `make bank-final bank-gds`, `make top-route`,
