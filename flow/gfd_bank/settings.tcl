@@ -52,11 +52,13 @@ set slew_margin 20
 set scan_chains 2
 
 # clock tree
-# BUFx12 in LVT drives the clusters on M5
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx12_ASAP7_75t_L}
-set clock_gate ICGx4_ASAP7_75t_L
-set clock_gate_large ICGx8DC_ASAP7_75t_L
+# BUFx12 drives the clusters on M5. Buffers and gates are SLVT, because in
+# LVT the registers' insertion was 249 ps mean at SS against the bank's
+# 200 ps share of the 600 ps limit.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx12_ASAP7_75t_SL}
+set clock_gate ICGx4_ASAP7_75t_SL
+set clock_gate_large ICGx8DC_ASAP7_75t_SL
 set gate_large_fanout 48
 set cts_setup_margin 20
 # hold repair aims 5 ps past zero, because flat timing at the top reads hold
