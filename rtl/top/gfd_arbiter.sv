@@ -7,7 +7,7 @@ module gfd_arbiter #(
   input  logic [2:0] req_code    [4],
   input  logic [2:0] req_bank    [4],
   input  logic       req_shared  [4],
-  input  logic [3:0] req_opcode  [4],
+  input  logic       req_ownership [4],
   input  logic       credit_return [4],
   input  logic [4:0] fill_way    [8],
   input  logic [3:0] fill_evict  [8],
@@ -53,6 +53,7 @@ module gfd_arbiter #(
   logic [7:0]             room_two;
   logic [7:0]             room_one_q;
   logic [7:0]             room_two_q;
+  logic [7:0]             newest_clear;
   logic [7:0]             directory_ok;
   logic [1:0]             round       [8];
   logic [1:0]             probe_round;
@@ -120,7 +121,7 @@ module gfd_arbiter #(
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       to_bank[p]       = req_valid[p] && (req_code[p] == 3'd0);
-      probe_request[p] = to_bank[p] && req_shared[p] && (req_opcode[p] == 4'd1);
+      probe_request[p] = to_bank[p] && req_shared[p] && req_ownership[p];
       credit_ok[p]     = (credit[p] != 4'd0) || credit_return[p];
       credit_base[p]   = credit[p] + 4'(credit_return[p]);
       bank_hot[p]      = 8'd1 << req_bank[p];
@@ -168,27 +169,32 @@ module gfd_arbiter #(
     assign room_one[b] = window[b][0] ? room[1] : room[0];
     assign room_two[b] = window[b][0] ? room[2] : room[1];
 
-    // The room is registered and this cycle's slot is read back from the window, so the
-    // arbitration's last gates end at the window and room registers rather than at one
-    // register placed beside every user of directory_ok.
+    // The room is registered, and this cycle's slot is read back from a copy of the window's
+    // newest bit that drives only the gate below, so the arbitration starts at these registers.
+    // The window's own bit also feeds the count and the room selects, whose loads would slow that
+    // start. The copy is kept inverted, so that synthesis does not merge the two.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        older_count   <= '0;
-        room_one_q[b] <= 1'b0;
-        room_two_q[b] <= 1'b0;
+        older_count     <= '0;
+        room_one_q[b]   <= 1'b0;
+        room_two_q[b]   <= 1'b0;
+        newest_clear[b] <= 1'b1;
       end else begin
-        older_count   <= older;
-        room_one_q[b] <= room_one[b];
-        room_two_q[b] <= room_two[b];
+        older_count     <= older;
+        room_one_q[b]   <= room_one[b];
+        room_two_q[b]   <= room_two[b];
+        newest_clear[b] <= !directory_slot[b];
       end
     end
 
-    assign directory_ok[b] = room_two_q[b] || (room_one_q[b] && !window[b][0]);
+    assign directory_ok[b] = room_two_q[b] || (room_one_q[b] && newest_clear[b]);
 
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen) begin
         assert (older_count == HW'($countones(window[b][HOLD_WINDOW-1:1])))
           else $error("hold window count out of step in bank %0d", b);
+        assert (newest_clear[b] == !window[b][0])
+          else $error("newest slot copy out of step in bank %0d", b);
       end
     end
   end
@@ -203,12 +209,16 @@ module gfd_arbiter #(
   assign current_active = |pending;
   assign aged = (age >= 3'(PART_PATIENCE));
 
+  // No request waits while the sweep runs or a table slot is due: the ports stay closed through
+  // the sweep, and the table slot comes only once every port stage and decode register is empty.
+  // Only the probe parts and the slot outputs therefore look at them, which keeps sweep and
+  // table_slot out of the grant's cone.
   always_comb begin
     for (int r = 0; r < 8; r++) begin
       table_here[r] = table_slot && table_hot[r];
       free_bank[r]  = directory_ok[r] && !sweep && !table_here[r];
-      blocked[r]    = sweep || table_here[r] || (pending[r] && aged && directory_ok[r]);
-      probe_open[r] = free_bank[r] && !older_pending[r];
+      blocked[r]    = pending[r] && aged && directory_ok[r];
+      probe_open[r] = directory_ok[r] && !older_pending[r];
     end
   end
 
@@ -281,9 +291,9 @@ module gfd_arbiter #(
     end
   end
 
-  // the granted read for ownership is the picked one, if it won its bank
+  // the granted read for ownership is the picked one, if no plain request is ahead of it
   always_comb begin
-    probe_granted = (probe_pick & bank_grant) != 4'd0;
+    probe_granted = (probe_pick & plain_first) != 4'd0;
     granted_port  = '0;
     granted_hot   = '0;
     for (int p = 0; p < 4; p++) begin
@@ -330,7 +340,10 @@ module gfd_arbiter #(
       current_source[b] = idle_bank[b] && current_active;
       pick_source[b]    = probe_won[b] || (idle_bank[b] && !current_active);
 
-      slot_valid[b]  = sweep || table_here[b] || taken[b] || current_part[b] || bypass_part[b];
+      // The part terms leave out what the terms before them already cover, so that probe_granted
+      // enters last.
+      slot_valid[b]  = sweep || table_here[b] || taken[b]
+                       || (directory_ok[b] && (pending[b] || (probe_granted && !current_active)));
       slot_source[b] = {pick_source[b], sweep, !sweep && table_here[b], current_source[b], port_source[b]};
       slot_kind[b]   = sweep ? 2'd3 : table_here[b] ? 2'd2 : taken[b] ? 2'd0 : 2'd1;
       slot_probe[b]  = taken[b] ? (probe_won[b] ? alloc_ptr : 3'd0) : (current_active ? issue_ptr : alloc_ptr);
@@ -487,6 +500,8 @@ module gfd_arbiter #(
         else $error("read for ownership picked in a bank with an older part");
       assert (!table_slot || table_hot == (8'd1 << table_bank))
         else $error("table bank copy out of step");
+      assert (!((sweep || table_slot) && !ports_idle))
+        else $error("request waiting during the sweep or a table slot");
     end
   end
 

@@ -12,7 +12,7 @@ module gfd_decode_stage (
   input  logic        range_shared,
   input  logic [3:0]  range_partition,
   input  logic        grant,
-  output logic        take,
+  output logic        free,
   output logic        valid,
   output logic [2:0]  code,
   output logic [4:0]  host,
@@ -20,6 +20,7 @@ module gfd_decode_stage (
   output logic [3:0]  partition,
   output logic [39:0] dpa,
   output logic [3:0]  opcode,
+  output logic        ownership,
   output logic [11:0] spid,
   output logic [15:0] tag
 );
@@ -39,6 +40,8 @@ module gfd_decode_stage (
   logic [12:0] offset;
   logic [3:0]  next_partition;
   logic        next_shared;
+  logic        take;
+  logic        empty;
 
   assign {addr, head_spid, head_opcode, head_tag} = head_request;
 
@@ -71,26 +74,51 @@ module gfd_decode_stage (
   assign next_partition = range_partition;
   assign next_shared    = range_shared;
 
-  assign take = head_valid && (!valid || grant);
+  // The port stage moves its head on whenever this register is free, so free is the only part of
+  // the grant that crosses the spine to it.
+  assign free = empty || grant;
+  assign take = head_valid && free;
 
-  gfd_enable_register #(.WIDTH(3 + 5 + 1 + 4 + 1 + 40 + 13 + 4 + 12 + 16)) u_decode (
+  // the read-for-ownership flag is decoded ahead of the register, since the arbiter needs it early
+  gfd_enable_register #(.WIDTH(3 + 5 + 1 + 4 + 1 + 40 + 13 + 4 + 1 + 12 + 16)) u_decode (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (take),
     .d       ({head_opcode[3:2] != 2'b00, source_hit, range_in_pool, next_host, next_shared, next_partition,
-               range_hit, next_address, next_offset, head_opcode, head_spid, head_tag}),
+               range_hit, next_address, next_offset, head_opcode, head_opcode == 4'd1, head_spid, head_tag}),
     .q       ({bad_opcode, found_host, in_pool, host, shared, partition, matched, address, offset,
-               opcode, spid, tag})
+               opcode, ownership, spid, tag})
   );
 
   // the device region add is done here, beside arbitration, since only the data path uses it
   assign dpa = matched ? {address[39:27] + offset, address[26:0]} : 40'd0;
 
+  // The valid bit is held twice. The arbiter reads its own copy, so that this register stands
+  // beside the arbiter, while the copy behind free and take moves with the port stage. The second
+  // copy is kept inverted, so that synthesis does not merge the two.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
+      empty <= 1'b1;
     end else begin
-      valid <= take || (valid && !grant);
+      valid <= (head_valid && (!valid || grant)) || (valid && !grant);
+      empty <= !((head_valid && (empty || grant)) || (!empty && !grant));
+    end
+  end
+
+  // checks start once a reset has acted, since every register starts unknown
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (empty == !valid)
+        else $error("decode valid copies out of step");
     end
   end
 

@@ -6,7 +6,7 @@ module gfd_port_stage (
   input  logic        fab_valid,
   output logic        fab_ready,
   input  logic [87:0] fab_request,
-  input  logic        take,
+  input  logic        free,
   output logic        head_valid,
   output logic [87:0] head_request,
   output logic        busy
@@ -19,31 +19,23 @@ module gfd_port_stage (
   logic        skid_load;
   logic        head_next;
   logic        skid_next;
+  logic        head_fill;
   logic [87:0] head_input;
 
   assign accept = fab_valid && fab_ready;
 
   // two places, head first
-  always_comb begin
-    head_next = head_valid;
-    skid_next = skid_valid;
-    head_load = 1'b0;
-    skid_load = 1'b0;
-    if (take || !head_valid) begin
-      if (skid_valid) begin
-        head_next = 1'b1;
-        head_load = 1'b1;
-        skid_next = accept;
-        skid_load = accept;
-      end else begin
-        head_next = accept;
-        head_load = accept;
-      end
-    end else if (accept) begin
-      skid_next = 1'b1;
-      skid_load = 1'b1;
-    end
-  end
+  // A valid head moves on at the edge where the decode register is free. Free comes from the
+  // arbiter across the spine, so it only selects between terms that are ready before it. Ready is
+  // high only with the skid empty, so an accept never meets a full skid.
+  assign head_fill = skid_valid || accept;
+  assign head_next = free ? head_fill : (head_valid || accept);
+  assign skid_next = !free && head_valid && head_fill;
+  assign head_load = free ? head_fill : (!head_valid && accept);
+
+  // The skid loads on every accept behind a valid head, moved on or not, which keeps its clock
+  // gate out of the grant's cone. The copy is not used when the head moves on in the same cycle.
+  assign skid_load = head_valid && accept;
 
   assign head_input = skid_valid ? skid_request : fab_request;
 
@@ -89,7 +81,7 @@ module gfd_port_stage (
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(accept && skid_valid && !(take || !head_valid)))
+      assert (!(accept && skid_valid && !(free || !head_valid)))
         else $error("port stage accepted with both places full");
     end
   end

@@ -93,7 +93,7 @@ module gfd_top (
   logic        head_valid    [4];
   logic [87:0] head_request  [4];
   logic        port_busy     [4];
-  logic        take          [4];
+  logic        decode_free   [4];
   logic [11:0] search_spid   [4];
   logic [28:0] search_region [4];
   logic        source_hit    [4];
@@ -111,6 +111,7 @@ module gfd_top (
   logic [3:0]  req_partition [4];
   logic [39:0] req_dpa       [4];
   logic [3:0]  req_opcode    [4];
+  logic        req_ownership [4];
   logic [11:0] req_spid      [4];
   logic [15:0] req_tag       [4];
   logic        open;
@@ -315,7 +316,7 @@ module gfd_top (
       .fab_valid    (fab_valid[p]),
       .fab_ready    (fab_ready[p]),
       .fab_request  (fab_request[p]),
-      .take         (take[p]),
+      .free         (decode_free[p]),
       .head_valid   (head_valid[p]),
       .head_request (head_request[p]),
       .busy         (port_busy[p])
@@ -338,7 +339,7 @@ module gfd_top (
       .range_shared    (range_shared[p]),
       .range_partition (range_partition[p]),
       .grant           (grant[p]),
-      .take            (take[p]),
+      .free            (decode_free[p]),
       .valid           (req_valid[p]),
       .code            (req_code[p]),
       .host            (req_host[p]),
@@ -346,6 +347,7 @@ module gfd_top (
       .partition       (req_partition[p]),
       .dpa             (req_dpa[p]),
       .opcode          (req_opcode[p]),
+      .ownership       (req_ownership[p]),
       .spid            (req_spid[p]),
       .tag             (req_tag[p])
     );
@@ -394,7 +396,7 @@ module gfd_top (
     .req_code      (req_code),
     .req_bank      (req_bank),
     .req_shared    (req_shared),
-    .req_opcode    (req_opcode),
+    .req_ownership (req_ownership),
     .credit_return (credit_west),
     .fill_way      (report_way),
     .fill_evict    (report_evict),
