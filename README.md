@@ -14,7 +14,7 @@ copies of one hardened partition, `gfd_bank` (`u_bank0` to `u_bank7`). Each
 bank serves four hosts with a 256x128 grant SRAM and five 256x64 directory
 ways.
 
-![The top after placement](runs/img/top_place_2.png)
+![The top after placement](runs/img/top_place_3.png)
 
 ## Targets
 
@@ -23,21 +23,21 @@ The design is not signed off.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank -3.9 ps routed and extracted; top -57.3 ps placed with ideal clocks (-39.0 ps in the run before, with views of the placed bank) | bank-route-2; top-place-2, top-place-2r4 |
-| Hold at SS and FF | met | bank +13.0 ps at SS, -2.1 ps at FF; top not run | bank-route-2 |
+| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +28.9 ps routed and extracted; top +4.2 ps placed with ideal clocks | bank-route-3; top-place-3 |
+| Hold at SS and FF | met | bank +14.5 ps at SS, -3.9 ps at FF; top not run | bank-route-3 |
 | Latency to result or invalidation | at most 12 cycles | 12 for every bank (results 10, invalidations 12) | bench latency run |
 | Throughput, sustained workload | 4000 requests a kilocycle | 4000 | bench workload run |
-| Clock insertion delay | at most 600 ps | bank 230 ps at SS; top tree not built | bank-route-2 |
+| Clock insertion delay | at most 600 ps | bank registers 246 ps at most at SS from the bank's clock pin; top tree not built | bank-route-3 |
 | Clock skew across the domain | at most 100 ps | bank 52 ps; top not built | bank-route-2 |
 | Port registers against mean arrival | within 30 ps (sign-off, ASAP7) | bank 12.5 ps | bank-route-2 |
-| SLVT share | at most 25% of cells | bank 2.7% routed; top 4.7% placed | bank-route-2, top-place-2 |
-| Hold-buffer share | under 10% of cell area | bank 6.24% | bank-route-2 |
-| Partition utilization | 54% | 53.8% placed, 56.6% routed | bank-route-2 |
+| SLVT share | at most 25% of cells | bank 6.1% routed; top 4.4% placed | bank-route-3, top-place-3 |
+| Hold-buffer share | under 10% of cell area | bank 5.32% | bank-route-3 |
+| Partition utilization | 54% | 53.8% placed, 56.4% routed | bank-route-3 |
 | Channels between partitions | at most 12 um | 8.6 to 8.7 um | top-groute-1 |
 | Layers | bank M1-M6, top M7, M8-M9 power | bank routed on M2-M6; top grid M5-M9 | bank-route-2, top-groute-1 |
 | IR drop | 3% a rail (1% bank, 2% top) | bank 0.44%; top not run | bank-route-2 |
 | Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis) | bank-route-2 |
-| Top size | about 17,000 cells | 48,000 cells (synthesis for 700 ps) | top-place-2 |
+| Top size | about 17,000 cells | 48,193 cells (synthesis for 700 ps) | top-place-3 |
 
 ## Status
 
@@ -51,10 +51,11 @@ with DRC and LVS clean, the top's flow through placement, and the scripts for
 the targets that sign-off does not measure.
 
 Open, each with its figure in `signoff/pending` or the run records: the
-bank's last 3.9 ps of setup, 2.1 ps of FF hold and one net over the slew
-limit (for the ECO stage); the top's setup at SS, 57 ps at placement; the
-top's clock tree, routing, GDS and sign-off; flat timing; the clock insertion
-and skew script; RTL freeze.
+bank's last 3.9 ps of FF hold and, as last seen in sign-off, one net over
+the slew limit (both for the ECO stage); the top's clock tree,
+routing, GDS and sign-off; flat timing and the clock insertion and skew
+check on the routed top (both scripts run on the placed top only); RTL
+freeze.
 
 ## Running
 
