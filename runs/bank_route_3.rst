@@ -38,9 +38,33 @@ macro and scan inputs of the way queues::
     g_way[3].u_way.u_queue.entry_set[86]/SI             156.70  153.65  -3.05
     u_grant.u_sram.u_macro/wd_in[64]                    219.75  217.18  -2.57
 
-These, and the slew net of record bank_route_2 if it is still there, are left
-to the ECO stage on the routed database. The sign-off command was not run on
-this build.
+These are left to the ECO stage on the routed database. The sign-off command
+then ran in full, ``signoff run signoff/gfd_bank.toml -j 4`` (22 min, beside
+other runs)::
+
+    SIGNOFF FAIL gfd_bank (not signed off): 24 passed; failed: gatesim;
+    open: slack, electrical, record
+
+    slew/func/FF: 27 pins over; worst _22977_/A1 0.3307 ns (at most 0.32)
+    hold/func/FF: -0.003893 ns, u_grant.row[12]/QN to
+      u_grant.u_sram.u_macro/wd_in[12]; 10 of 11951 endpoints miss
+    hold/shift/FF: -0.004959 ns, scan_in[1] to u_slot.block_0[31]/SI;
+      11 of 11951 endpoints miss
+    final/test=latency: fails from seed2: gfd_probe_merge.sv:212:
+      Assertion failed ... probe answer from bank 3 for no outstanding probe
+
+Setup passes at +21.9 ps. The slew net of record bank_route_2 is now over
+the limit only at FF, by 11 ps. The gate-level failure is new: every run
+from the random start of seed 2 stops at 3000 ps on an assertion of the
+top's RTL, while the bench still holds the reset; all-ones and the other
+seeds pass. The top's RTL changed between the two runs (commit c029d0d), and
+with it the random values that Verilator gives each register. The cause is
+not traced yet; the pending list gives the likely one.
+
+Figures of the passing checks: DRC clean apart from stock markers, LVS clean,
+IR drop 0.28% (limit 1%), power 25.2 mW on the workload, clock latency
+201 ps, skew 59 ps, port skew 12.5 ps (bar 30), clock slew 49 ps, lines and
+branches covered 100%, mutants 100% of all and of control.
 
 .. image:: img/bank_route_3.png
    :width: 480

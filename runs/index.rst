@@ -19,7 +19,7 @@ top-place-2r3     top      575d8fd   placement       -67.3      -0.578         -
 top-place-2r4     top      575d8fd   placement       -39.0      -0.323         --      --        --     51,707 cells     top_place_2
 bank-route-2      bank     363e271   GDS, sign-off   -3.9       -0.006         -2.1    0         0      27,541 cells     bank_route_2
 top-place-2       top      363e271   placement       -57.3      -0.619         --      --        --     51,839 cells     top_place_2
-bank-route-3      bank     49d8ea6+  GDS             +28.9      0              -3.9    0         0      26,938 cells     bank_route_3
+bank-route-3      bank     49d8ea6+  GDS, sign-off   +21.9      0              -5.0    0         0      26,938 cells     bank_route_3
 top-place-3       top      c029d0d   placement       +4.2       0              --      --        --     51,941 cells     top_place_3
 ================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
 

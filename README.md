@@ -23,19 +23,19 @@ The design is not signed off.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +28.9 ps routed and extracted; top +4.2 ps placed with ideal clocks | bank-route-3; top-place-3 |
-| Hold at SS and FF | met | bank +14.5 ps at SS, -3.9 ps at FF; top not run | bank-route-3 |
+| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +21.9 ps routed and extracted (sign-off); top +4.2 ps placed with ideal clocks | bank-route-3; top-place-3 |
+| Hold at SS and FF | met | bank -3.9 ps at FF in func, -5.0 ps at FF in shift (sign-off); top not run | bank-route-3 |
 | Latency to result or invalidation | at most 12 cycles | 12 for every bank (results 10, invalidations 12) | bench latency run |
 | Throughput, sustained workload | 4000 requests a kilocycle | 4000 | bench workload run |
 | Clock insertion delay | at most 600 ps | bank registers 246 ps at most at SS from the bank's clock pin; top tree not built | bank-route-3 |
-| Clock skew across the domain | at most 100 ps | bank 52 ps; top not built | bank-route-2 |
-| Port registers against mean arrival | within 30 ps (sign-off, ASAP7) | bank 12.5 ps | bank-route-2 |
+| Clock skew across the domain | at most 100 ps | bank 59 ps; top not built | bank-route-3 |
+| Port registers against mean arrival | within 30 ps (sign-off, ASAP7) | bank 12.5 ps | bank-route-3 |
 | SLVT share | at most 25% of cells | bank 6.1% routed; top 4.4% placed | bank-route-3, top-place-3 |
 | Hold-buffer share | under 10% of cell area | bank 5.32% | bank-route-3 |
 | Partition utilization | 54% | 53.8% placed, 56.4% routed | bank-route-3 |
 | Channels between partitions | at most 12 um | 8.6 to 8.7 um | top-groute-1 |
 | Layers | bank M1-M6, top M7, M8-M9 power | bank routed on M2-M6; top grid M5-M9 | bank-route-2, top-groute-1 |
-| IR drop | 3% a rail (1% bank, 2% top) | bank 0.44%; top not run | bank-route-2 |
+| IR drop | 3% a rail (1% bank, 2% top) | bank 0.28%; top not run | bank-route-3 |
 | Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis) | bank-route-2 |
 | Top size | about 17,000 cells | 48,193 cells (synthesis for 700 ps) | top-place-3 |
 
@@ -51,8 +51,8 @@ with DRC and LVS clean, the top's flow through placement, and the scripts for
 the targets that sign-off does not measure.
 
 Open, each with its figure in `signoff/pending` or the run records: the
-bank's last 3.9 ps of FF hold and, as last seen in sign-off, one net over
-the slew limit (both for the ECO stage); the top's clock tree,
+bank's last 5.0 ps of FF hold and one net 11 ps over the slew limit at FF
+(both for the ECO stage), and a gate-level failure from one random start; the top's clock tree,
 routing, GDS and sign-off; flat timing and the clock insertion and skew
 check on the routed top (both scripts run on the placed top only); RTL
 freeze.
