@@ -174,7 +174,8 @@ it stands in the run records and the bench.
      - low
      - The assertions are checked only once a reset has been seen.
      - gate-level runs from random and all-ones starts
-     - the bench passes from an all-ones start; gate-level runs open
+     - open: with the bank's netlist every run passes from all ones and
+       seeds 1 and 3, and stops at 3000 ps from seed 2 (run bank-route-3)
    * - P3
      - Writes on a shared decoder read the directory.
      - A write to a shared region reported SHR and could correct and write
@@ -183,3 +184,24 @@ it stands in the run records and the bench.
      - Writes take no directory lookup.
      - ``opcodes``, ``latency``
      - passes
+   * - P4
+     - The grant reached the port stages too late.
+     - At placement every failing endpoint of the top was on the grant from
+       the hold window through the arbiter to the port stages' skid, ready
+       and clock-gate enables at the west edge (-57 ps at SS).
+     - medium
+     - The port stage takes only whether the decode register is free, which
+       selects between terms that are ready before it. The skid loads on
+       every accept behind a valid head, and the arbiter reads its own copies
+       of the decode valid bit and the window's newest bit.
+     - all bench runs (traces unchanged cycle for cycle), run top-place-3
+     - passes (+4.2 ps at placement)
+   * - P5
+     - The bank's clock insertion left the top no room.
+     - The bank's registers arrived 249 ps mean after its clock pin at SS,
+       over its 200 ps share, so with a 350 ps trunk the last bank registers
+       came past the 600 ps limit.
+     - medium
+     - The bank's clock buffers and gates are SLVT.
+     - runs bank-route-3 and the top's clock tree report
+     - passes (217 ps mean, 246 ps most; top domain 467 to 552 ps)
