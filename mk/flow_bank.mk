@@ -158,12 +158,12 @@ $(STAMPS)/bank_route.sha: $(BANK_BUILD)/8_grt.odb $(BANK_REPORTS)/grt_ss/summary
 $(BANK_BUILD)/9_route.odb: $(STAMPS)/bank_route.sha
 	$(call bank_stage,flow/gfd_bank/detail_route.tcl,$(BANK_BUILD)/8_grt.odb,$@,detail_route)
 
-# fill, final database, DEF and parasitics
-$(STAMPS)/bank_final.sha: $(BANK_BUILD)/9_route.odb FORCE
-	@$(STAMP) $@ flow/gfd_bank/final.tcl $(BANK_SETTINGS) $(BANK_BUILD)/9_route.odb
+# fill, final database, DEF and parasitics, after the ECO stage (mk/flow_bank_eco.mk)
+$(STAMPS)/bank_final.sha: $(BANK_BUILD)/9_eco.odb FORCE
+	@$(STAMP) $@ flow/gfd_bank/final.tcl $(BANK_SETTINGS) $(BANK_BUILD)/9_eco.odb
 
 $(BANK_BUILD)/6_final.odb: $(STAMPS)/bank_final.sha
-	$(call bank_stage,flow/gfd_bank/final.tcl,$(BANK_BUILD)/9_route.odb,$@,final)
+	$(call bank_stage,flow/gfd_bank/final.tcl,$(BANK_BUILD)/9_eco.odb,$@,final)
 
 $(eval $(call bank_report_rules,final,$(BANK_BUILD)/6_final.odb,BANK_SPEF=$(BANK_BUILD)/6_final.spef))
 
