@@ -13,3 +13,29 @@ signoff-function-bank:
 
 signoff-function-top:
 	$(SIGNOFF) run signoff/gfd_top.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/gfd_top.function
+
+# full sign-off of every level from a clean checkout
+# Every level is built to GDS first. The command and the project's own checks
+# then all run, whatever fails, and the last line gives the verdict of each.
+# SIGNOFF_ARGS=--record records the figures.
+SIGNOFF_ARGS ?=
+SIGNOFF_OUT  := $(BUILD)/signoff
+
+.PHONY: signoff signoff-build signoff-levels
+
+signoff-build: bank-final bank-gds
+	$(MAKE) top-gds top-power-check
+
+signoff: signoff-build
+	@status=0; summary=""; \
+	for step in "gfd_bank:$(SIGNOFF) run signoff/gfd_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/gfd_bank" \
+	            "gfd_top:$(SIGNOFF) run signoff/gfd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/gfd_top" \
+	            "scan:$(MAKE) scan-check-bank scan-check-top SCAN_BANK_ODB=$(BUILD)/gfd_bank/6_final.odb SCAN_TOP_ODB=$(BUILD)/gfd_top/6_final.odb" \
+	            "fourstate:$(MAKE) fourstate" \
+	            "flat:$(MAKE) flat-timing clock-tree" \
+	            "targets:$(MAKE) targets"; do \
+	  name=$${step%%:*}; command=$${step#*:}; \
+	  echo "signoff: $$name"; \
+	  if $$command; then summary="$$summary $$name=pass"; else summary="$$summary $$name=FAIL"; status=1; fi; \
+	done; \
+	echo "signoff:$$summary"; exit $$status

@@ -1,0 +1,97 @@
+# physical flow of the top level from clock tree to GDS
+
+# A placed bank's views have an ideal clock, so the tree is balanced to the
+# routed bank's insertion at SS (first, mean and last register, ps) instead.
+TOP_BANK_CLOCK_PLAN ?= $(if $(filter final,$(VIEW_STAGE)),,214 258 289)
+TOP_ROUTE_ENV = $(TOP_ENV) BANK_LIB_FF=$(VIEW_DIR)/gfd_bank_ff.lib TOP_BUILD=$(TOP_BUILD) \
+                BANK_CLOCK_PLAN="$(TOP_BANK_CLOCK_PLAN)"
+BANK_GDS ?= $(VIEW_DIR)/gfd_bank.gds
+
+# run one OpenROAD stage with its time and peak memory: script, input, output, log name
+define top_route_stage
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@echo "top: $(4)"
+	@$(TOP_ROUTE_ENV) TOP_IN=$(2) TOP_OUT=$(3).tmp /usr/bin/time -o $(TOP_LOGS)/$(4).time \
+	  -f "top: $(4) took %e s, peak memory %M kB" $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) \
+	  -exit $(1) > $(TOP_LOGS)/$(4).log 2>&1 || { tail -n 40 $(TOP_LOGS)/$(4).log; rm -f $(3).tmp; exit 1; }
+	@cat $(TOP_LOGS)/$(4).time
+	@mv $(3).tmp $(3)
+endef
+
+# reports of a stage, one session a corner: stage, database, extra environment
+define top_report_rules
+$(STAMPS)/top_report_$(1).sha: $(2) $(VIEW_LIBS) FORCE
+	@$$(STAMP) $$@ flow/gfd_top/stage_report.tcl flow/gfd_top/clock_groups.tcl $$(TOP_SETTINGS) $$(TOP_SDC) \
+	  $$(VIEW_LIBS) $(2)
+
+$(TOP_REPORTS)/$(1)_ss/summary.txt: $(STAMPS)/top_report_$(1).sha
+	@mkdir -p $$(TOP_LOGS)
+	@for corner in SS FF; do \
+	  lib=$$(VIEW_DIR)/gfd_bank_$$$$(echo $$$$corner | tr A-Z a-z).lib; \
+	  env $$(TOP_ROUTE_ENV) $(3) TOP_IN=$(2) TOP_STAGE=$(1) TOP_CORNER=$$$$corner BANK_LIB=$$$$lib \
+	    $$(OPENROAD) -no_init -no_splash -threads $$(TOP_THREADS) -exit flow/gfd_top/stage_report.tcl \
+	    > $$(TOP_LOGS)/report_$(1)_$$$$corner.log 2>&1 || { tail -n 40 $$(TOP_LOGS)/report_$(1)_$$$$corner.log; exit 1; }; \
+	done
+	@paste $$(TOP_REPORTS)/$(1)_ss/summary.txt $$(TOP_REPORTS)/$(1)_ff/summary.txt | expand -t 56
+endef
+
+.PHONY: top-cts top-grt top-droute top-final top-gds
+
+top-cts: $(TOP_BUILD)/7_cts.odb $(TOP_REPORTS)/cts_ss/summary.txt
+top-grt: $(TOP_BUILD)/8_grt.odb $(TOP_REPORTS)/grt_ss/summary.txt
+top-droute: $(TOP_BUILD)/9_route.odb
+top-final: $(TOP_BUILD)/6_final.odb $(TOP_REPORTS)/final_ss/summary.txt
+top-gds: $(TOP_BUILD)/6_final.gds
+
+# clock tree, repair after it
+$(STAMPS)/top_cts.sha: $(TOP_BUILD)/6_place.odb $(VIEW_LIBS) FORCE
+	@$(STAMP) $@ flow/gfd_top/cts.tcl flow/gfd_top/clock_groups.tcl $(TOP_SETTINGS) $(TOP_SDC) $(VIEW_LIBS) \
+	  $(TOP_BUILD)/6_place.odb
+
+$(TOP_BUILD)/7_cts.odb: $(STAMPS)/top_cts.sha
+	$(call top_route_stage,flow/gfd_top/cts.tcl,$(TOP_BUILD)/6_place.odb,$@,cts)
+	@cat $(TOP_REPORTS)/clock_tree.txt
+
+$(eval $(call top_report_rules,cts,$(TOP_BUILD)/7_cts.odb,))
+
+# global route, repair on its wires
+$(STAMPS)/top_grt.sha: $(TOP_BUILD)/7_cts.odb FORCE
+	@$(STAMP) $@ flow/gfd_top/grt.tcl flow/gfd_top/clock_groups.tcl $(TOP_SETTINGS) $(TOP_SDC) $(VIEW_LIBS) \
+	  $(TOP_BUILD)/7_cts.odb
+
+$(TOP_BUILD)/8_grt.odb: $(STAMPS)/top_grt.sha
+	$(call top_route_stage,flow/gfd_top/grt.tcl,$(TOP_BUILD)/7_cts.odb,$@,grt)
+	@cat $(TOP_REPORTS)/grt_overflow.txt
+
+$(eval $(call top_report_rules,grt,$(TOP_BUILD)/8_grt.odb,))
+
+# detailed route, once global route has no overflow and setup is nearly met
+$(STAMPS)/top_droute.sha: $(TOP_BUILD)/8_grt.odb $(TOP_REPORTS)/grt_ss/summary.txt FORCE
+	@$(STAMP) $@ flow/gfd_top/detail_route.tcl flow/gfd_top/clock_groups.tcl $(TOP_SETTINGS) $(TOP_BUILD)/8_grt.odb \
+	  $(TOP_BUILD)/8_grt.guide \
+	  $(TOP_REPORTS)/grt_overflow.txt $(TOP_REPORTS)/grt_ss/summary.txt
+
+$(TOP_BUILD)/9_route.odb: $(STAMPS)/top_droute.sha
+	$(call top_route_stage,flow/gfd_top/detail_route.tcl,$(TOP_BUILD)/8_grt.odb,$@,detail_route)
+	@cat $(TOP_REPORTS)/route_summary.txt
+
+# fill, final database, DEF, parasitics and netlist
+$(STAMPS)/top_final.sha: $(TOP_BUILD)/9_route.odb FORCE
+	@$(STAMP) $@ flow/gfd_top/final.tcl $(TOP_SETTINGS) $(TOP_BUILD)/9_route.odb
+
+$(TOP_BUILD)/6_final.odb: $(STAMPS)/top_final.sha
+	$(call top_route_stage,flow/gfd_top/final.tcl,$(TOP_BUILD)/9_route.odb,$@,final)
+
+$(eval $(call top_report_rules,final,$(TOP_BUILD)/6_final.odb,TOP_SPEF=$(TOP_BUILD)/6_final.spef))
+
+# GDS, cells and banks as instances of their layouts
+$(STAMPS)/top_gds.sha: $(TOP_BUILD)/6_final.odb FORCE
+	@$(STAMP) $@ flow/gfd_top/gds.py $(TOP_BUILD)/6_final.def $(VIEW_LEF) $(BANK_GDS)
+
+$(TOP_BUILD)/6_final.gds: $(STAMPS)/top_gds.sha
+	@echo "top: gds"
+	@klayout -b -zz -r flow/gfd_top/gds.py -rd in_def=$(TOP_BUILD)/6_final.def -rd out=$@.tmp \
+	  -rd platform=$(FLOW_HOME)/platforms/asap7 -rd bank_lef=$(VIEW_LEF) -rd bank_gds=$(BANK_GDS) \
+	  > $(TOP_LOGS)/gds.log 2>&1 || { tail -n 40 $(TOP_LOGS)/gds.log; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@tail -n 3 $(TOP_LOGS)/gds.log
