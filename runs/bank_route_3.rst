@@ -66,5 +66,27 @@ IR drop 0.28% (limit 1%), power 25.2 mW on the workload, clock latency
 201 ps, skew 59 ps, port skew 12.5 ps (bar 30), clock slew 49 ps, lines and
 branches covered 100%, mutants 100% of all and of control.
 
+ECO stage
+---------
+
+The ECO stage (``make bank-eco``) then ran on this bank's routed database,
+4 threads, 37 minutes. Its summary::
+
+    slack_ps             wns_before tns_before  wns_after  tns_after
+    shift_hold_SS               4.1        0.0       12.2        0.0
+    shift_hold_FF              -3.7       -3.7        5.1        0.0
+    func_setup_SS              22.5        0.0       22.1        0.0
+    func_hold_SS               10.1        0.0       10.0        0.0
+    func_hold_FF               -3.9      -17.7        5.0        0.0
+    cells_added 227
+    hold_delay_cells 10
+    nets_rerouted 225
+    router_violations 0
+
+Hold at FF now holds the 5 ps margin that flat timing needs in func and
+shift. The final stage, the GDS, new views and the sign-off run were not
+run on the changed database yet, so the top of record top_route_1 still
+reads views of the bank before the ECO.
+
 .. image:: img/bank_route_3.png
    :width: 480

@@ -21,7 +21,8 @@ bank-route-2      bank     363e271   GDS, sign-off   -3.9       -0.006         -
 top-place-2       top      363e271   placement       -57.3      -0.619         --      --        --     51,839 cells     top_place_2
 bank-route-3      bank     49d8ea6+  GDS, sign-off   +21.9      0              -5.0    0         0      26,938 cells     bank_route_3
 top-place-3       top      c029d0d   placement       +4.2       0              --      --        --     51,941 cells     top_place_3
-top-route-1       top      c029d0d+  global route    +7.8       0              -3.7    0         --     58,623 cells     top_route_1
+top-route-1       top      c029d0d+  detailed route  +7.8       0              -3.7    0         0      58,623 cells     top_route_1
+bank-eco-1        bank     3d7530c   ECO             +22.1      0              +5.0    0         0      +227 cells       bank_route_3
 ================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
 
 Each record is the file of its name in this folder.

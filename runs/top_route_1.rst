@@ -58,8 +58,17 @@ decode register, the range table, up to -30 ps) were repaired on the global
 routes.
 
 Global route used 41% of M4, 27% of M6 and 32% of M2 over the whole die,
-with no overflow on any layer. Detailed routing was started from this
-database; the next record gives its outcome.
+with no overflow on any layer. Detailed routing then ran at 8 threads in
+1,799 s and 9.7 GB and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 14.
+    [INFO DRT-0199]   Number of violations = 0.
+    router_violations 0
+    antenna_net_violations 0
+
+The final stage (fill, SPEF, netlist), the GDS, flat timing, the clock
+insertion check on the routed top and the top's sign-off run were not run
+on this database yet.
 
 .. image:: img/top_groute_2.png
    :width: 720

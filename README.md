@@ -27,8 +27,8 @@ The design is not signed off.
 | Hold at SS and FF | met | bank -3.9 ps at FF in func, -5.0 ps at FF in shift (sign-off); top not run | bank-route-3 |
 | Latency to result or invalidation | at most 12 cycles | 12 for every bank (results 10, invalidations 12) | bench latency run |
 | Throughput, sustained workload | 4000 requests a kilocycle | 4000 | bench workload run |
-| Clock insertion delay | at most 600 ps | bank registers 246 ps at most at SS from the bank's clock pin; top tree not built | bank-route-3 |
-| Clock skew across the domain | at most 100 ps | bank 59 ps; top not built | bank-route-3 |
+| Clock insertion delay | at most 600 ps | 553 ps at SS from the corner pin to the last bank register, with the bank view's insertion (global route, flow report; flat check not yet run on the routed top) | top-route-1 |
+| Clock skew across the domain | at most 100 ps | 87.7 ps at SS across the domain (global route, flow report); bank alone 59 ps | top-route-1, bank-route-3 |
 | Port registers against mean arrival | within 30 ps (sign-off, ASAP7) | bank 12.5 ps | bank-route-3 |
 | SLVT share | at most 25% of cells | bank 6.1% routed; top 4.4% placed | bank-route-3, top-place-3 |
 | Hold-buffer share | under 10% of cell area | bank 5.32% | bank-route-3 |
@@ -51,9 +51,11 @@ with DRC and LVS clean, the top's flow through placement, and the scripts for
 the targets that sign-off does not measure.
 
 Open, each with its figure in `signoff/pending` or the run records: the
-bank's last 5.0 ps of FF hold and one net 11 ps over the slew limit at FF
-(both for the ECO stage), and a gate-level failure from one random start; the top's clock tree,
-routing, GDS and sign-off; flat timing and the clock insertion and skew
+bank's hold at FF, met by the ECO stage (+5.0 ps) but not yet taken through
+fill, views and sign-off, one net 11 ps over the slew limit at FF, and a
+gate-level failure from one random start; the top's final stage, GDS and sign-off (its tree, global route and
+detailed route have run: insertion 553 ps, skew 88 ps, setup +7.8 ps at
+global route, 0 router violations); flat timing and the clock insertion and skew
 check on the routed top (both scripts run on the placed top only); RTL
 freeze.
 
