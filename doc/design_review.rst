@@ -172,10 +172,15 @@ it stands in the run records and the bench.
        reset for two cycles, and the top's assertions judged bank outputs that
        no reset had cleared yet.
      - low
-     - The assertions are checked only once a reset has been seen.
+     - The assertions are checked only from the fourth cycle in a row with
+       the synchronized reset low. A random start gives the three flops of
+       the reset pipeline at most three random cycles ahead of the bench's
+       reset, and a single low cycle among them had armed the checks.
      - gate-level runs from random and all-ones starts
-     - open: with the bank's netlist every run passes from all ones and
-       seeds 1 and 3, and stops at 3000 ps from seed 2 (run bank-route-3)
+     - closed: with the first rule every run on the bank's netlist passed from
+       all ones and seeds 1 and 3, and stopped at 3000 ps from seed 2 (run
+       bank-route-3). With the second, the twelve runs pass from all four
+       starts on the same netlist (run bank-route-4)
    * - P3
      - Writes on a shared decoder read the directory.
      - A write to a shared region reported SHR and could correct and write

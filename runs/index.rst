@@ -23,6 +23,7 @@ bank-route-3      bank     49d8ea6+  GDS, sign-off   +21.9      0              -
 top-place-3       top      c029d0d   placement       +4.2       0              --      --        --     51,941 cells     top_place_3
 top-route-1       top      c029d0d+  detailed route  +7.8       0              -3.7    0         0      58,623 cells     top_route_1
 bank-eco-1        bank     3d7530c   ECO             +22.1      0              +5.0    0         0      +227 cells       bank_route_3
+bank-route-4      bank     11b32d8+  GDS, sign-off   +21.1      0              +5.0    0         0      27,165 cells     bank_route_4
 ================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
 
 Each record is the file of its name in this folder.

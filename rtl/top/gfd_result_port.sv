@@ -79,10 +79,18 @@ module gfd_result_port #(
   end
 
   // checks start once a reset has acted, since every register starts unknown
-  logic reset_seen = 1'b0;
+  // a random start can give the reset pipeline a short low pulse ahead of the
+  // real reset, so the checks arm only on the fourth cycle in a row in reset
+  logic [2:0] reset_cycles = 3'd0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= 3'd0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (!rst_n && reset_cycles == 3'd3) begin
       reset_seen <= 1'b1;
     end
   end

@@ -1,0 +1,24 @@
+name,figure,value
+gfd_bank,bench_latency_bank0_cycles,12
+gfd_bank,bench_latency_bank1_cycles,12
+gfd_bank,bench_latency_bank2_cycles,12
+gfd_bank,bench_latency_bank3_cycles,12
+gfd_bank,bench_latency_bank4_cycles,12
+gfd_bank,bench_latency_bank5_cycles,12
+gfd_bank,bench_latency_bank6_cycles,12
+gfd_bank,bench_latency_bank7_cycles,12
+gfd_bank,bench_latency_cycles,12
+gfd_bank,bench_random_requests_per_kcycle,2638
+gfd_bank,bench_requests_per_kcycle,4000
+gfd_bank,cell_area_um2,4323.12
+gfd_bank,core_area_um2,16485.8
+gfd_bank,die_area_um2,17052
+gfd_bank,excepted_endpoints,0
+gfd_bank,exceptions,2
+gfd_bank,hold_slack_ns,0.005034
+gfd_bank,period_ns,1
+gfd_bank,power_mw,25.196
+gfd_bank,setup_slack_ns,0.021136
+gfd_bank,synth_cells,23134
+gfd_bank,timed_endpoints,24142
+gfd_bank,wire_length_um,183492
