@@ -90,6 +90,30 @@ $(VIEW_DIR)/gfd_bank_%.lib: $(STAMPS)/bank_views.sha
 	  || { tail -n 40 $(TOP_LOGS)/view_timing_$*.log; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
+# hand-off netlist, parasitics and the constraints of each mode, from the
+# routed bank only
+VIEW_HANDOFF := $(if $(VIEW_SPEF),$(VIEW_DIR)/gfd_bank.v $(VIEW_DIR)/gfd_bank.spef \
+                $(VIEW_DIR)/gfd_bank_func.sdc $(VIEW_DIR)/gfd_bank_shift.sdc)
+
+bank-views: $(VIEW_HANDOFF)
+
+$(STAMPS)/bank_handoff.sha: $(VIEW_SOURCE) FORCE
+	@$(STAMP) $@ flow/views/handoff.tcl $(TOP_COMMON) $(BANK_VIEW_SDC) $(VIEW_SOURCE) $(VIEW_SPEF)
+
+$(VIEW_DIR)/gfd_bank_func.sdc $(VIEW_DIR)/gfd_bank.v $(VIEW_DIR)/gfd_bank.spef &: $(STAMPS)/bank_handoff.sha
+	$(call handoff_mode,func)
+
+$(VIEW_DIR)/gfd_bank_shift.sdc: $(STAMPS)/bank_handoff.sha
+	$(call handoff_mode,shift)
+
+define handoff_mode
+	@mkdir -p $(VIEW_DIR) $(TOP_LOGS)
+	@echo "views: hand-off $(1)"
+	@FLOW_DIR=flow VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(BANK_VIEW_SDC) VIEW_MODE=$(1) \
+	  VIEW_DIR=$(VIEW_DIR) $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/views/handoff.tcl \
+	  > $(TOP_LOGS)/view_handoff_$(1).log 2>&1 || { tail -n 40 $(TOP_LOGS)/view_handoff_$(1).log; exit 1; }
+endef
+
 ifneq ($(VIEW_GDS_SOURCE),)
 $(STAMPS)/bank_view_gds.sha: $(VIEW_GDS_SOURCE) FORCE
 	@$(STAMP) $@ $(VIEW_GDS_SOURCE)

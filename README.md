@@ -59,6 +59,12 @@ global route, 0 router violations); flat timing and the clock insertion and skew
 check on the routed top (both scripts run on the placed top only); RTL
 freeze.
 
+## RTL freeze
+
+The RTL of both levels is frozen at commit 9de78c9. A later change to `rtl/`
+must name in its commit message the report, review item or failing test
+that calls for it.
+
 ## Running
 
 The test command, which `.ci/run` calls after installing its packages:
