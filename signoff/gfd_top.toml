@@ -41,11 +41,16 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each raw reset enters only its own two-flop synchronizer (u_core_reset on clk, u_apb_reset on pclk), which samples it as data"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "the tester holds both resets high while it shifts, and scan_en selects every flop's scan input, so the synchronizers' flops only pass chain bits"
+# outputs and inputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["res0_status[3]", "res1_status[3]", "res2_status[3]", "res3_status[3]"]
+reason = "the result code takes the values 0 to 5 only (interface specification, Result status), so the top bit of its four is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the registers are 32-bit words, and the interface specification ignores PADDR bits 1:0"
 
 # apb handshake
 [[crossing]]

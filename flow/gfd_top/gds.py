@@ -60,21 +60,36 @@ if bank_top is None:
     sys.exit(f"ERROR: bank GDS has no cell {BANK}")
 kit_cells = {cell.name: cell.cell_index() for cell in layout.each_cell() if KIT_CELL.search(cell.name)}
 target = layout.cell(BANK)
-mapping = pya.CellMapping()
-mapping.map(bank_top.cell_index(), target.cell_index())
+mapping = {bank_top.cell_index(): target.cell_index()}
+copied = [bank_top.cell_index()]
 renamed = 0
 for index in bank_top.called_cells():
     name = bank_layout.cell(index).name
     if name in kit_cells:
-        mapping.map(index, kit_cells[name])
+        mapping[index] = kit_cells[name]
     elif EMPTY_ALLOWED.match(name) and layout.has_cell(name):
-        mapping.map(index, layout.cell(name).cell_index())
+        mapping[index] = layout.cell(name).cell_index()
     else:
         if layout.has_cell(name):
             name = f"{BANK}_{name}"
             renamed += 1
-        mapping.map(index, layout.add_cell(name))
-target.copy_tree_shapes(bank_top, mapping)
+        mapping[index] = layout.add_cell(name)
+        copied.append(index)
+
+# shapes and instances of the bank's own cells. The kit's cells already hold
+# their layout, so Cell.copy_tree_shapes, which copies into every mapped cell
+# and no instances, would draw them twice and leave the bank without cells.
+for index in copied:
+    source = bank_layout.cell(index)
+    destination = layout.cell(mapping[index])
+    for layer in bank_layout.layer_indexes():
+        shapes = source.shapes(layer)
+        if not shapes.is_empty():
+            destination.shapes(layout.layer(bank_layout.get_info(layer))).insert(shapes)
+    for instance in source.each_inst():
+        array = instance.cell_inst.dup()
+        array.cell_index = mapping[instance.cell_index]
+        destination.insert(array)
 print(f"bank layout: {len(bank_top.called_cells())} cells below {BANK}, {renamed} renamed")
 
 streamed = pya.Layout()
@@ -93,6 +108,10 @@ for cell in streamed.each_cell():
     if cell.name != DESIGN and cell.parent_cells() == 0:
         print(f"ERROR: orphan cell {cell.name}")
         errors += 1
+bank_streamed = streamed.cell(BANK)
+if bank_streamed is None or bank_streamed.child_instances() != bank_top.child_instances():
+    print(f"ERROR: the streamed {BANK} holds a different number of instances than the bank's GDS")
+    errors += 1
 names = [cell.name for cell in streamed.each_cell()]
 if len(names) != len(set(names)):
     print("ERROR: cell names repeat")

@@ -1,0 +1,109 @@
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/gfd_top/settings.tcl
+set_thread_count $::env(THREADS)
+set build $::env(TOP_BUILD)
+set reports $::env(TOP_REPORTS)
+set eco_sdc $::env(TOP_SDC)
+set eco_out $::env(TOP_OUT)
+
+read_db $::env(TOP_IN)
+set block [ord::get_db_block]
+read_timing {SS FF}
+read_liberty -corner SS $::env(BANK_LIB_SS)
+read_liberty -corner FF $::env(BANK_LIB_FF)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/common/rc.tcl
+set_dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# repair limits
+# hold aims 10 ps past zero, because after a full reroute no delay cells are
+# added on the routed hold figures
+set slew_margin 20
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 10
+set hold_buffer_percent 10
+set route_drc_iterations 64
+set misses_stop 0
+
+# the incremental route stopped twice in pin access (DRT-1231) on cells
+# beside new ones, also with those cells' nets rerouted, so every signal net
+# of the top is routed again. a trial that rerouted the clock nets too lost
+# 20 ps of hold at FF.
+set full_reroute 1
+
+# registers on a branch of the tree
+# the tree builder hung a few registers straight on branch buffers, whose
+# other loads are buffers of the next level, so they are clocked a stage
+# ahead of the rest (one register 40 ps before any other top register after
+# global route, which set the domain's skew). each is moved to the nearest
+# leaf below its branch.
+proc clock_loads {inst} {
+  set registers {}
+  set buffers {}
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend registers $iterm
+    } elseif {[string match BUF* $master]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  return [list $registers $buffers]
+}
+
+proc nearest {insts x y} {
+  set best {}
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [clock_loads $inst] registers buffers
+  if {[llength $buffers] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set leaf [nearest $buffers $x $y]
+    while {[llength [lindex [clock_loads $leaf] 1]] > 0} {
+      set leaf [nearest [lindex [clock_loads $leaf] 1] $x $y]
+    }
+    # both nets lose their wires, so that the route below joins the pin to
+    # its new net and leaves no stub on the old one
+    set leaf_net [[$leaf findITerm Y] getNet]
+    foreach changed [list $net $leaf_net] {
+      if {[$changed getWire] ne "NULL"} {
+        odb::dbWire_destroy [$changed getWire]
+      }
+    }
+    $iterm disconnect
+    $iterm connect $leaf_net
+    puts "clock pin of [[$iterm getInst] getName] moved from [$inst getName] to [$leaf getName]"
+    incr moved
+  }
+}
+puts "registers moved from tree branches to leaves: $moved"
+
+source $::env(FLOW_DIR)/common/eco.tcl
