@@ -24,6 +24,9 @@ top-place-3       top      c029d0d   placement       +4.2       0              -
 top-route-1       top      c029d0d+  detailed route  +7.8       0              -3.7    0         0      58,623 cells     top_route_1
 bank-eco-1        bank     3d7530c   ECO             +22.1      0              +5.0    0         0      +227 cells       bank_route_3
 bank-route-4      bank     11b32d8+  GDS, sign-off   +21.1      0              +5.0    0         0      27,165 cells     bank_route_4
+top-eco-trial     top      d6ac1ae+  ECO             -35.9      -0.246         -31.8   --        0      +427 cells       top_route_2
+top-eco-1         top      d6ac1ae+  final           +6.5       0              -10.1   0         0      62,859 cells     top_route_2
+top-route-2       top      e6b19e4   GDS, sign-off   +3.0       0              -3.4    0         0      62,858 cells     top_route_2
 ================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
 
 Each record is the file of its name in this folder.

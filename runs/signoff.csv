@@ -22,3 +22,27 @@ gfd_bank,setup_slack_ns,0.021136
 gfd_bank,synth_cells,23134
 gfd_bank,timed_endpoints,24142
 gfd_bank,wire_length_um,183492
+gfd_top,bench_latency_bank0_cycles,12
+gfd_top,bench_latency_bank1_cycles,12
+gfd_top,bench_latency_bank2_cycles,12
+gfd_top,bench_latency_bank3_cycles,12
+gfd_top,bench_latency_bank4_cycles,12
+gfd_top,bench_latency_bank5_cycles,12
+gfd_top,bench_latency_bank6_cycles,12
+gfd_top,bench_latency_bank7_cycles,12
+gfd_top,bench_latency_cycles,12
+gfd_top,bench_random_requests_per_kcycle,2638
+gfd_top,bench_requests_per_kcycle,4000
+gfd_top,cell_area_um2,10115.5
+gfd_top,core_area_um2,178367
+gfd_top,die_area_um2,180527
+gfd_top,excepted_endpoints,360
+gfd_top,exceptions,8
+gfd_top,hold_slack_ns,-0.003363
+gfd_top,max_delays_ns,1
+gfd_top,period_ns,1
+gfd_top,power_mw,221.52
+gfd_top,setup_slack_ns,0.00303
+gfd_top,synth_cells,47994
+gfd_top,timed_endpoints,59344
+gfd_top,wire_length_um,852110
