@@ -199,8 +199,11 @@ it stands in the run records and the bench.
        selects between terms that are ready before it. The skid loads on
        every accept behind a valid head, and the arbiter reads its own copies
        of the decode valid bit and the window's newest bit.
-     - all bench runs (traces unchanged cycle for cycle), run top-place-3
-     - passes (+4.2 ps at placement)
+     - all bench runs (traces unchanged cycle for cycle), runs top-place-3
+       and top-route-2
+     - passes with the bank's views (+4.2 ps at placement, +3.0 ps after the
+       top's ECO stage); flat timing reads -13.3 ps on two paths from the
+       launch stage into banks 3 and 7, which stay open
    * - P5
      - The bank's clock insertion left the top no room.
      - The bank's registers arrived 249 ps mean after its clock pin at SS,
@@ -208,5 +211,6 @@ it stands in the run records and the bench.
        came past the 600 ps limit.
      - medium
      - The bank's clock buffers and gates are SLVT.
-     - runs bank-route-3 and the top's clock tree report
-     - passes (217 ps mean, 246 ps most; top domain 467 to 552 ps)
+     - runs bank-route-3 and top-route-2 (flat clock check)
+     - passes (217 ps mean, 246 ps most; flat insertion 576.5 ps and skew
+       96.4 ps at SS on the final top)
