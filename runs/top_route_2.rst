@@ -133,7 +133,12 @@ and ended::
     SIGNOFF FAIL gfd_top (not signed off): 25 passed; failed: ir, slack,
     clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its figures: power 221.5 mW on the workload, clock latency 506 ps and skew
+With the pending rows in place, ``signoff run signoff/gfd_top.toml --only
+ir,slack,clocks,electrical`` (20 minutes) read the four checks as open::
+
+    SIGNOFF PARTIAL gfd_top (not signed off): 0 passed; open: ir, slack, clocks, electrical
+
+The full run's figures: power 221.5 mW on the workload, clock latency 506 ps and skew
 56 ps over the top's own registers, port skew 30.8 ps, utilization 82.3%,
 214,705 cells over all levels.
 
