@@ -20,3 +20,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at 54% utilization with five directory ways
+[[goal]]
+figure = "die_area_um2"
+max = 17100

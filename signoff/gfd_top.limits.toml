@@ -73,3 +73,8 @@ min = 4000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# eight bank outlines, channels of at most 12 um, and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 183400
