@@ -65,3 +65,69 @@ trace-check: $(TRACE_RUNS:%=$(TRACE_DIR)/%.verdict)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "trace-check: $$failed of $(words $(TRACE_RUNS)) runs failed, logs in $(TRACE_DIR)"; exit 1; fi; \
 	echo "trace-check: all $(words $(TRACE_RUNS)) runs passed"
+
+# bench figures: the latency run and the throughput runs, each from a fixed seed, into tables
+
+BENCH_DIR           := $(BUILD)/bench
+BENCH_SEED          ?= 1
+BENCH_LATENCY_LIMIT ?= 12
+BENCH_TABLE         := $(PYTHON) tb/bench_table.py
+BENCH_NEGATIVE      := $(BENCH_DIR)/negative
+
+BENCH_ARGS_latency               := +test=latency
+BENCH_ARGS_workload              := +test=workload
+BENCH_ARGS_workload_random_banks := +test=workload +banks=random
+BENCH_ARGS_random                := +test=random
+BENCH_THROUGHPUT := workload workload_random_banks random
+
+bench_command = $(TRACE_TOP) $(BENCH_ARGS_$(1)) +verilator+seed+$(BENCH_SEED) +period_ns=$(TRACE_PERIOD)
+
+.PHONY: bench-latency bench-throughput bench-negative
+.PRECIOUS: $(BENCH_DIR)/%.log
+
+$(STAMPS)/bench_runs.sha: $(TRACE_BENCH) FORCE
+	@$(STAMP) $@ --var "SEED=$(BENCH_SEED) PERIOD=$(TRACE_PERIOD)" $(STAMPS)/trace_bench.sha
+
+$(BENCH_DIR)/%.log: $(STAMPS)/bench_runs.sha
+	@mkdir -p $(BENCH_DIR)
+	@[ -n "$(BENCH_ARGS_$*)" ] || { echo "bench: no run named $*"; exit 1; }
+	@echo "bench: $(call bench_command,$*)"
+	@$(TRACE_BENCH) $(BENCH_ARGS_$*) +verilator+seed+$(BENCH_SEED) +period_ns=$(TRACE_PERIOD) > $@.tmp 2>&1 \
+	  || { tail -n 20 $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
+bench-latency: $(BENCH_DIR)/latency.log
+	@$(BENCH_TABLE) latency-table --log $< --csv $(BENCH_DIR)/latency.csv --rst $(BENCH_DIR)/latency.rst \
+	  --run "$(BENCH_ARGS_latency) +verilator+seed+$(BENCH_SEED)" --command "make bench-latency"
+	@$(BENCH_TABLE) latency-check --csv $(BENCH_DIR)/latency.csv --limit $(BENCH_LATENCY_LIMIT)
+
+bench-throughput: $(BENCH_THROUGHPUT:%=$(BENCH_DIR)/%.log)
+	@$(BENCH_TABLE) throughput-table --csv $(BENCH_DIR)/throughput.csv --rst $(BENCH_DIR)/throughput.rst \
+	  --command "make bench-throughput" \
+	  --run "workload|$(BENCH_ARGS_workload) +verilator+seed+$(BENCH_SEED)|requests_per_kcycle|4000|$(BENCH_DIR)/workload.log" \
+	  --run "workload, random banks|$(BENCH_ARGS_workload_random_banks) +verilator+seed+$(BENCH_SEED)|random_bank_requests_per_kcycle||$(BENCH_DIR)/workload_random_banks.log" \
+	  --run "random|$(BENCH_ARGS_random) +verilator+seed+$(BENCH_SEED)|random_requests_per_kcycle||$(BENCH_DIR)/random.log"
+
+# negative runs
+# The latency check must fail on the good table with a limit of 9 cycles, and
+# with bank 5's row taken out. The throughput table must fail on a log that
+# lacks its figure.
+bench-negative: bench-latency
+	@mkdir -p $(BENCH_NEGATIVE)
+	@grep -v '^5,' $(BENCH_DIR)/latency.csv > $(BENCH_NEGATIVE)/latency_without_bank5.csv
+	@! $(BENCH_TABLE) latency-check --csv $(BENCH_DIR)/latency.csv --limit 9 > $(BENCH_NEGATIVE)/limit.log 2>&1 \
+	  || { cat $(BENCH_NEGATIVE)/limit.log; echo "bench-negative: the latency check passed with a limit of 9 cycles"; exit 1; }
+	@grep -q '^fault: bank 0 result takes 10 cycles, over 9$$' $(BENCH_NEGATIVE)/limit.log \
+	  || { cat $(BENCH_NEGATIVE)/limit.log; echo "bench-negative: a limit of 9 cycles failed for another reason"; exit 1; }
+	@! $(BENCH_TABLE) latency-check --csv $(BENCH_NEGATIVE)/latency_without_bank5.csv --limit $(BENCH_LATENCY_LIMIT) \
+	  > $(BENCH_NEGATIVE)/missing.log 2>&1 \
+	  || { cat $(BENCH_NEGATIVE)/missing.log; echo "bench-negative: the latency check passed without bank 5"; exit 1; }
+	@grep -q '^fault: bank 5 is missing from the table$$' $(BENCH_NEGATIVE)/missing.log \
+	  || { cat $(BENCH_NEGATIVE)/missing.log; echo "bench-negative: the table without bank 5 failed for another reason"; exit 1; }
+	@! $(BENCH_TABLE) throughput-table --csv $(BENCH_NEGATIVE)/throughput.csv \
+	  --run "workload|$(BENCH_ARGS_latency)|requests_per_kcycle|4000|$(BENCH_DIR)/latency.log" > $(BENCH_NEGATIVE)/figure.log 2>&1 \
+	  || { cat $(BENCH_NEGATIVE)/figure.log; echo "bench-negative: the throughput table took a log without its figure"; exit 1; }
+	@grep -q 'no FIGURE requests_per_kcycle$$' $(BENCH_NEGATIVE)/figure.log \
+	  || { cat $(BENCH_NEGATIVE)/figure.log; echo "bench-negative: the log without a figure failed for another reason"; exit 1; }
+	@for log in limit missing figure; do grep -m 1 -E '^fault|no FIGURE' $(BENCH_NEGATIVE)/$$log.log; done
+	@echo "bench-negative: the latency check and the throughput table fail on their bad inputs"

@@ -69,9 +69,10 @@ package gfd_scoreboard_pkg;
     realtime last_accept_time[PORTS];
     int outstanding_limit = 20;
     int outstanding_peak[PORTS];
-    int latency_result_max[BANKS];
-    int latency_inv_max[BANKS];
-    int latency_other_max;
+    gfd_latency result_latency[BANKS];
+    gfd_latency probe_latency[BANKS];
+    gfd_latency eviction_latency[BANKS];
+    gfd_latency unbanked_latency;
     bit latency_exact;
 
     function new(realtime clock_period);
@@ -104,11 +105,12 @@ package gfd_scoreboard_pkg;
       results_seen = 0;
       messages_seen = 0;
       latency_exact = 0;
-      foreach (latency_result_max[b]) begin
-        latency_result_max[b] = -1;
-        latency_inv_max[b] = -1;
+      foreach (result_latency[b]) begin
+        result_latency[b] = new();
+        probe_latency[b] = new();
+        eviction_latency[b] = new();
       end
-      latency_other_max = -1;
+      unbanked_latency = new();
     endfunction
 
     // requests
@@ -280,11 +282,10 @@ package gfd_scoreboard_pkg;
                        r.tag, r.dpa, r.partition, fixed[3:0], fixed[16:12], fixed[28:17], fixed[32:29]));
 
       latency = int'(cycle - r.accept_cycle - 1);
-      if (r.host_found) begin
-        if (latency > latency_result_max[r.bank()])
-          latency_result_max[r.bank()] = latency;
-      end else if (latency > latency_other_max)
-        latency_other_max = latency;
+      if (r.reaches_bank())
+        result_latency[r.bank()].add(latency);
+      else
+        unbanked_latency.add(latency);
       if (latency_exact && latency != 10)
         fail($sformatf("uncontended result of %s valid in cycle %0d, expected cycle 10", r.text(), latency));
 
@@ -503,8 +504,7 @@ package gfd_scoreboard_pkg;
         if (o.kind != e.kind || o.block != e.block || o.mask != e.mask || o.partition != e.partition)
           fail($sformatf("probe message of %s: seen %s, expected %s", r.text(), o.text(), e.text()));
         check_probe_order(e);
-        if (e.seen_cycle - r.accept_cycle - 1 > latency_inv_max[r.bank()])
-          latency_inv_max[r.bank()] = int'(e.seen_cycle - r.accept_cycle - 1);
+        probe_latency[r.bank()].add(int'(e.seen_cycle - r.accept_cycle - 1));
         r.probe_matched = 1;
         foreach (waiting_probes[i])
           if (waiting_probes[i] == r) begin
@@ -513,8 +513,10 @@ package gfd_scoreboard_pkg;
           end
         if (r.result_seen)
           release_set(r);
-      end else
+      end else begin
         check_evict_order(e);
+        eviction_latency[e.bank].add(int'(e.seen_cycle - e.cause_accept - 1));
+      end
     endfunction
 
     function void expect_message(gfd_message e);

@@ -490,9 +490,11 @@ module gfd_tb;
     drain();
   endtask
 
-  // the sustained workload of the plan
+  // The sustained workload of the plan. With +banks=random each request draws its bank, so that
+  // two ports can meet on one bank and one of them stalls.
   task automatic test_workload();
     gfd_request r;
+    string banks = "rotating";
     int warm = 20;
     int steps = 2600;
     int read_next[HOSTS];
@@ -502,6 +504,11 @@ module gfd_tb;
     int window = 2000;
     int rate;
 
+    void'($value$plusargs("banks=%s", banks));
+    if (banks != "rotating" && banks != "random") begin
+      $display("BENCH FAIL: unknown bank order '%s'", banks);
+      $finish;
+    end
     bring_up();
 
     // each port serves local host p of every bank, and visits the banks so that the four ports differ every cycle
@@ -525,7 +532,7 @@ module gfd_tb;
     end
     for (int k = 0; k < steps; k++)
       for (int p = 0; p < PORTS; p++) begin
-        int bank = 4 * (k % 2) + ((p + k / 2) % 4);
+        int bank = (banks == "random") ? $urandom_range(BANKS - 1, 0) : 4 * (k % 2) + ((p + k / 2) % 4);
         int host = 4 * bank + p;
         if (k % 5 == 0 && p == (k / 5) % 4) begin
           int i = own_next[host]++ % 4;
@@ -541,54 +548,70 @@ module gfd_tb;
     start_cycle = cycle;
     cycles(window);
     rate = int'((total_accepted() - start_count) * 1000 / (cycle - start_cycle));
-    $display("FIGURE requests_per_kcycle %0d", rate);
-    if (rate < 4000)
+    if (banks == "random")
+      $display("FIGURE random_bank_requests_per_kcycle %0d", rate);
+    else
+      $display("FIGURE requests_per_kcycle %0d", rate);
+    if (banks == "rotating" && rate < 4000)
       note($sformatf("the workload reached %0d requests per 1000 cycles, short of 4000", rate));
     finish_run();
   endtask
 
-  // uncontended requests to every bank and every code
+  // uncontended requests to every bank and every code, each bank from every port
   task automatic test_latency();
     int worst = -1;
     int set = 0;
+    int rounds = 4;
     bring_up();
     sb.latency_exact = 1;
+    for (int round = 0; round < rounds; round++)
+      for (int b = 0; b < BANKS; b++)
+        for (int c = 0; c < 12; c++) begin
+          int port = (b + c + round) % PORTS;
+          int host = 4 * b + (c + round) % 4;
+          int tag = 16 * round;
+          set = (set + 7) % SETS;
+          case (c)
+            0: one(port, host, OP_READ, d0(0, tag + 1, set));
+            1: one(port, host, OP_OWN, d0(0, tag + 1, set));
+            2: one(port, host, OP_WRITE, d0(1, tag + 2, set));
+            3: one(port, host, OP_RELEASE, d0(0, tag + 1, set));
+            4: one(port, host, OP_READ, d1(0, tag + 3, set));
+            5: one(port, host, OP_OWN, d1(1, tag + 3, set));
+            6: one(port, host, OP_READ, d0(3, tag + 4, set));
+            7: one(port, host, 4'd7, d0(0, tag + 5, set));
+            8: one(port, host, OP_READ, block_address(UNMAPPED_REGION, 11'(tag + 6), 8'(set)));
+            9: one(port, host, OP_WRITE, block_address(D2_REGION, 11'(tag + 6), 8'(set)));
+            10: one(port, UNKNOWN_HOST, OP_READ, d0(0, tag + 7, set));
+            default: one(port, host, OP_OWN, d0(1, tag + 8, set));
+          endcase
+        end
+
+    // A full set in every bank, then two more blocks. Eviction messages have no latency bound, so
+    // their figures are only reported.
     for (int b = 0; b < BANKS; b++)
-      for (int c = 0; c < 12; c++) begin
-        int port = (b + c) % PORTS;
-        int host = 4 * b + (c % 4);
-        set = (set + 7) % SETS;
-        case (c)
-          0: one(port, host, OP_READ, d0(0, 1, set));
-          1: one(port, host, OP_OWN, d0(0, 1, set));
-          2: one(port, host, OP_WRITE, d0(1, 2, set));
-          3: one(port, host, OP_RELEASE, d0(0, 1, set));
-          4: one(port, host, OP_READ, d1(0, 3, set));
-          5: one(port, host, OP_OWN, d1(1, 3, set));
-          6: one(port, host, OP_READ, d0(3, 4, set));
-          7: one(port, host, 4'd7, d0(0, 5, set));
-          8: one(port, host, OP_READ, block_address(UNMAPPED_REGION, 11'd6, 8'(set)));
-          9: one(port, host, OP_WRITE, block_address(D2_REGION, 11'd6, 8'(set)));
-          10: one(port, UNKNOWN_HOST, OP_READ, d0(0, 7, set));
-          default: one(port, host, OP_OWN, d0(1, 8, set));
-        endcase
-      end
+      for (int w = 0; w < sb.model.ways + 2; w++)
+        one((b + w) % PORTS, 4 * b + w % 4, OP_READ, d0(1, 200 + w, 8'hf5));
     drain();
+
     for (int b = 0; b < BANKS; b++) begin
-      int bank_worst = sb.latency_result_max[b] > sb.latency_inv_max[b] ? sb.latency_result_max[b] : sb.latency_inv_max[b];
-      if (sb.latency_inv_max[b] > 12)
-        fail($sformatf("invalidation of bank %0d valid in cycle %0d, beyond 12", b, sb.latency_inv_max[b]));
-      if (sb.latency_inv_max[b] < 0)
-        fail($sformatf("no invalidation latency was measured for bank %0d", b));
+      int bank_worst = sb.result_latency[b].high;
+      if (sb.probe_latency[b].high > bank_worst)
+        bank_worst = sb.probe_latency[b].high;
+      if (sb.probe_latency[b].high > 12)
+        fail($sformatf("back-invalidation of bank %0d valid in cycle %0d, beyond 12", b, sb.probe_latency[b].high));
+      if (sb.result_latency[b].count == 0 || sb.probe_latency[b].count == 0 || sb.eviction_latency[b].count == 0)
+        fail($sformatf("bank %0d is missing a result, probe message or eviction latency", b));
       if (bank_worst > worst)
         worst = bank_worst;
+      $display("FIGURE latency_bank%0d_cycles %0d", b, bank_worst);
+      $display("LATENCY bank %0d result %s probe %s eviction %s", b, sb.result_latency[b].text(),
+               sb.probe_latency[b].text(), sb.eviction_latency[b].text());
     end
-    if (sb.latency_other_max > worst)
-      worst = sb.latency_other_max;
+    if (sb.unbanked_latency.high > worst)
+      worst = sb.unbanked_latency.high;
+    $display("LATENCY unbanked result %s", sb.unbanked_latency.text());
     $display("FIGURE latency_cycles %0d", worst);
-    for (int b = 0; b < BANKS; b++)
-      $display("FIGURE latency_bank%0d_cycles %0d", b,
-               sb.latency_result_max[b] > sb.latency_inv_max[b] ? sb.latency_result_max[b] : sb.latency_inv_max[b]);
     finish_run();
   endtask
 

@@ -209,4 +209,27 @@ package gfd_tb_pkg;
     realtime done_time;
   endclass
 
+  // cycle counts of one kind of output
+  class gfd_latency;
+    int count = 0;
+    longint sum = 0;
+    int low = -1;
+    int high = -1;
+
+    function void add(int cycles);
+      if (count == 0 || cycles < low)
+        low = cycles;
+      if (count == 0 || cycles > high)
+        high = cycles;
+      sum += cycles;
+      count++;
+    endfunction
+
+    function string text();
+      if (count == 0)
+        return "0 min - mean - max -";
+      return $sformatf("%0d min %0d mean %0.2f max %0d", count, low, real'(sum) / count, high);
+    endfunction
+  endclass
+
 endpackage
