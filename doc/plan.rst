@@ -248,9 +248,22 @@ need 0.2 writes a cycle against 0.325 drain cycles, so the way queues stay
 nearly empty and no hold occurs. The workload run sends the four ports to four
 different banks in every cycle, so each bank is free in half the cycles. As
 long as every bank is free at least once in every four cycles, no probe part
-waits four cycles and no request is held for a part. No port then stalls, which gives 4,000 requests per 1,000 cycles (workload run, planned,
-not measured). The random run reports the rate for banks drawn at random,
-without a target.
+waits four cycles and no request is held for a part. No port then stalls,
+which gives 4,000 requests per 1,000 cycles. The runs of ``make
+bench-throughput`` measure:
+
+======================  ==================================================  ========================  =============
+Run                     Plusargs                                            Requests per 1000 cycles  Target
+======================  ==================================================  ========================  =============
+workload                ``+test=workload +verilator+seed+1``                4000                      at least 4000
+workload, random banks  ``+test=workload +banks=random +verilator+seed+1``  3217                      none
+random                  ``+test=random +verilator+seed+1``                  2638                      none
+======================  ==================================================  ========================  =============
+
+The random-bank run sends the workload's requests with each bank drawn at
+random, so two ports can meet on one bank and one of them stalls. The random
+run also draws the opcode, region and host of every request. Neither has a
+target.
 
 Latency
 -------
@@ -258,11 +271,34 @@ Latency
 Without contention a result is in its port register in cycle 10, for every
 bank and every code, and a back-invalidation is in the invalidation port
 register in cycle 12 when every bank took its probe part in the cycle of the
-grant. The limit of 12 cycles covers both and is measured by the latency run
-(planned, not measured). An eviction always spends at least one cycle in its
-bank's eviction queue and then takes the same return path, so without
-contention it reaches the port register in cycle 13. Evictions wait for their
-bank's credit by design and are not held to the limit.
+grant. The limit of 12 cycles covers both. An eviction always spends at
+least one cycle in its bank's eviction queue and then takes the same return
+path. Evictions wait for their bank's credit by design and are not held to
+the limit.
+
+The latency run (``+test=latency +verilator+seed+1``, ``make bench-latency``)
+sends every request alone and reaches every bank from every port and host.
+It measures, in cycles from the fabric port register:
+
+=======  =======  =========================  ==================  ====================================  =========  ===========================
+Bank     Results  Result (min / mean / max)  Back-invalidations  Back-invalidation (min / mean / max)  Evictions  Eviction (min / mean / max)
+=======  =======  =========================  ==================  ====================================  =========  ===========================
+0        39       10 / 10.00 / 10            8                   12 / 12.00 / 12                       2          14 / 14.00 / 14
+1        39       10 / 10.00 / 10            8                   12 / 12.00 / 12                       2          14 / 14.00 / 14
+2        39       10 / 10.00 / 10            8                   12 / 12.00 / 12                       2          14 / 14.00 / 14
+3        39       10 / 10.00 / 10            8                   12 / 12.00 / 12                       2          14 / 14.00 / 14
+4        39       10 / 10.00 / 10            8                   12 / 12.00 / 12                       2          14 / 14.00 / 14
+5        39       10 / 10.00 / 10            8                   12 / 12.00 / 12                       2          14 / 14.00 / 14
+6        39       10 / 10.00 / 10            8                   12 / 12.00 / 12                       2          14 / 14.00 / 14
+7        39       10 / 10.00 / 10            8                   12 / 12.00 / 12                       2          14 / 14.00 / 14
+no bank  128      10 / 10.00 / 10
+=======  =======  =========================  ==================  ====================================  =========  ===========================
+
+The requests of the last row (codes 2 to 5) reach no bank. Evictions reach
+the port register in cycle 14, one cycle later than the 13 that this section
+counted before the run. The extra cycle has not been traced. The
+requirements bound results and invalidations only, and the run fails when a
+bank's result or back-invalidation exceeds 12 cycles.
 
 The two cycles between the nominal 10 and the limit are used by the
 invalidation path (the answer register at the west end and the output queue),
@@ -393,7 +429,7 @@ table read data, gated by its valid and merged (west)          33          33
 verdict broadcast to banks 0 and 4 (west)                      5           5
 result credits (west)                                          4           4
 clock trunk, ``scan_en`` and ``scan_mode``                     3           3
-total                                                                      1,237
+total                                                                       1,237
 =============================================================  ==========  =====
 
 M4 gives 1 / 0.048 = 20.8 tracks per um of spine height and M6 gives
@@ -406,9 +442,34 @@ is made 54.0 um (200 rows), which holds 1,125 M4 and 843 M6 tracks, and the
 buses use 63% of them. Merging the table read data saves 165 wires. Without
 it the count is 1,402 and the spine would need 60.3 um.
 
-The spine's own cells (about 13,000 flops of queues, context lines and tables,
-with their logic and the repeaters) take well under half of its 29,400 um2, so
+The spine's own cells (about 13,700 flops of queues, context lines and tables,
+with their logic and the repeaters) take well under half of its 34,600 um2, so
 the spine is sized by its wires and not by its cells.
+
+The requirements estimate the top at about 17,000 cells. The plan is corrected
+to the first synthesis for 700 ps, which gives 47,994 cells, 13,715 of them
+flops. The flops are the stores that the function needs, and the logic around
+them (read multiplexers, comparators, pointers and scan) makes up the rest.
+
+========================================  ======  ===============================================
+Store                                     Flops   Contents
+========================================  ======  ===============================================
+result ports and their queues              4,616  four result queues and the registered outputs
+context lines                              3,016  one line per outstanding request, probe merge
+invalidation queue and arbiter             2,138  queued back-invalidations and their selection
+fabric port stages and decoders            1,120  four input stages and address decode
+slot launch, return and grant arbiter        792  launch to eight banks, returns, arbitration
+address range table                          552  partition ranges
+source table                                 417  host and port of each source
+probe merge                                  362  presence merge of the eight banks
+result port control                          352  credits and ordering
+APB, configuration, error log and resets     350  registers behind APB, synchronizers
+total                                     13,715
+========================================  ======  ===============================================
+
+The counts are the flops of the synthesized netlist grouped by the instance
+names (record top_route_2). The sign-off limit on cells is the locked ceiling
+and is not this estimate.
 
 Top
 ~~~
@@ -417,11 +478,12 @@ Top
 Item                           Arithmetic                                    Size (um)
 =============================  ============================================  =========
 channels between bank columns  87 APB pins at 18 pins per um, and clearance  8.64
-width                          2 x 2.16 + 4 x 128.68 + 3 x 8.64              544.97
-height                         2 x 2.16 + 2 x 94.50 + 54.0                   247.32
+width                          2 x 2.16 + 4 x 152.55 + 3 x 8.64              640.44
+height                         2 x 2.16 + 2 x 111.78 + 54.0                  281.88
 =============================  ============================================  =========
 
-The outline is 544.97 x 247.32 um (134,800 um2), an aspect of 2.2. A margin of
+The outline is 640.44 x 281.88 um (180,527 um2), an aspect of 2.3, built
+around the bank at five ways. A margin of
 2.16 um separates the banks from the die edge. The channels stay under the
 limit of 12 um and hold no cells. South-edge pins use every second track of M5
 and M7, which gives 18 pins per um, so the 87 APB pins (with ``pclk`` and
