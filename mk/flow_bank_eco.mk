@@ -5,10 +5,10 @@
 bank-eco: $(BANK_BUILD)/9_eco.odb
 
 $(STAMPS)/bank_eco.sha: $(BANK_BUILD)/9_route.odb FORCE
-	@$(STAMP) $@ flow/gfd_bank/eco.tcl $(BANK_SETTINGS) $(BANK_SDC) $(BANK_BUILD)/9_route.odb
+	@$(STAMP) $@ flow/gfd_bank/eco.tcl flow/common/eco.tcl $(BANK_SETTINGS) $(BANK_SDC) $(BANK_BUILD)/9_route.odb
 
-# the stage also writes the parasitics before and after the change (9_route.spef,
-# 9_eco.spef) and its slack and cell counts (eco_summary.txt). status 3 means that
+# the stage also writes the parasitics before and after the change (eco_before.spef,
+# eco_after.spef) and its slack and cell counts (eco_summary.txt). status 3 means that
 # detailed route stopped in pin access on a net that the change did not touch: the
 # net is listed in eco_stuck_nets.txt and the stage runs again with it rerouted.
 $(BANK_BUILD)/9_eco.odb: $(STAMPS)/bank_eco.sha

@@ -35,12 +35,13 @@ $(TOP_REPORTS)/$(1)_ss/summary.txt: $(STAMPS)/top_report_$(1).sha
 	@paste $$(TOP_REPORTS)/$(1)_ss/summary.txt $$(TOP_REPORTS)/$(1)_ff/summary.txt | expand -t 56
 endef
 
-.PHONY: top-cts top-grt top-droute top-eco top-final top-gds top-picture
+.PHONY: top-cts top-grt top-droute top-eco top-mend top-final top-gds top-picture
 
 top-cts: $(TOP_BUILD)/7_cts.odb $(TOP_REPORTS)/cts_ss/summary.txt
 top-grt: $(TOP_BUILD)/8_grt.odb $(TOP_REPORTS)/grt_ss/summary.txt
 top-droute: $(TOP_BUILD)/9_route.odb
 top-eco: $(TOP_BUILD)/9_eco.odb
+top-mend: $(TOP_BUILD)/9_mend.odb
 top-final: $(TOP_BUILD)/6_final.odb $(TOP_REPORTS)/final_ss/summary.txt
 top-gds: $(TOP_BUILD)/6_final.gds
 top-picture: $(TOP_BUILD)/final/gfd_top_layout.png
@@ -77,36 +78,42 @@ $(TOP_BUILD)/9_route.odb: $(STAMPS)/top_droute.sha
 	$(call top_route_stage,flow/gfd_top/detail_route.tcl,$(TOP_BUILD)/8_grt.odb,$@,detail_route)
 	@cat $(TOP_REPORTS)/route_summary.txt
 
-# last setup and hold repair on the routed top, routed incrementally
-# status 3 means that detailed route stopped in pin access on a net that the
-# change did not touch: the stage runs again with that net rerouted.
-$(STAMPS)/top_eco.sha: $(TOP_BUILD)/9_route.odb $(VIEW_LIBS) FORCE
-	@$(STAMP) $@ flow/gfd_top/eco.tcl flow/common/eco.tcl $(TOP_SETTINGS) $(TOP_SDC) $(VIEW_LIBS) \
-	  $(TOP_BUILD)/9_route.odb
+# last setup and hold repair on the routed top, with every signal net routed
+# again, then a pass that judges slew and hold on the extracted wiring and
+# routes only what it touched. status 3 means that detailed route stopped in
+# pin access on a net that the change did not touch: the stage runs again
+# with that net rerouted.
+define top_eco_rules
+$$(STAMPS)/top_$(1).sha: $(2) $$(VIEW_LIBS) FORCE
+	@$$(STAMP) $$@ flow/gfd_top/$(1).tcl flow/common/eco.tcl $$(TOP_SETTINGS) $$(TOP_SDC) $$(VIEW_LIBS) $(2)
 
-$(TOP_BUILD)/9_eco.odb: $(STAMPS)/top_eco.sha
-	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
-	@echo "top: eco"
-	@rm -f $(TOP_REPORTS)/eco_stuck_nets.txt $(TOP_LOGS)/eco_attempt_*.log
+$(3): $$(STAMPS)/top_$(1).sha
+	@mkdir -p $$(TOP_LOGS) $$(TOP_REPORTS)
+	@echo "top: $(1)"
+	@rm -f $$(TOP_REPORTS)/$(1)_stuck_nets.txt $$(TOP_LOGS)/$(1)_attempt_*.log
 	@for attempt in 1 2 3; do \
-	  $(TOP_ROUTE_ENV) TOP_IN=$(TOP_BUILD)/9_route.odb TOP_OUT=$@.tmp /usr/bin/time -o $(TOP_LOGS)/eco.time \
-	    -f "top: eco took %e s, peak memory %M kB" $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) \
-	    -exit flow/gfd_top/eco.tcl > $(TOP_LOGS)/eco.log 2>&1; status=$$?; \
-	  [ $$status -eq 3 ] || break; \
-	  mv $(TOP_LOGS)/eco.log $(TOP_LOGS)/eco_attempt_$$attempt.log; \
-	  echo "top: eco stopped in pin access on $$(tail -n 1 $(TOP_REPORTS)/eco_stuck_nets.txt)"; \
+	  $$(TOP_ROUTE_ENV) TOP_IN=$(2) TOP_OUT=$$@.tmp /usr/bin/time -o $$(TOP_LOGS)/$(1).time \
+	    -f "top: $(1) took %e s, peak memory %M kB" $$(OPENROAD) -no_init -no_splash -threads $$(TOP_THREADS) \
+	    -exit flow/gfd_top/$(1).tcl > $$(TOP_LOGS)/$(1).log 2>&1; status=$$$$?; \
+	  [ $$$$status -eq 3 ] || break; \
+	  mv $$(TOP_LOGS)/$(1).log $$(TOP_LOGS)/$(1)_attempt_$$$$attempt.log; \
+	  echo "top: $(1) stopped in pin access on $$$$(tail -n 1 $$(TOP_REPORTS)/$(1)_stuck_nets.txt)"; \
 	done; \
-	if [ $$status -ne 0 ]; then tail -n 40 $(TOP_LOGS)/eco.log; rm -f $@.tmp; exit 1; fi
-	@cat $(TOP_LOGS)/eco.time
-	@mv $@.tmp $@
-	@cat $(TOP_REPORTS)/eco_summary.txt
+	if [ $$$$status -ne 0 ]; then tail -n 40 $$(TOP_LOGS)/$(1).log; rm -f $$@.tmp; exit 1; fi
+	@cat $$(TOP_LOGS)/$(1).time
+	@mv $$@.tmp $$@
+	@cat $$(TOP_REPORTS)/$(1)_summary.txt
+endef
+
+$(eval $(call top_eco_rules,eco,$(TOP_BUILD)/9_route.odb,$(TOP_BUILD)/9_eco.odb))
+$(eval $(call top_eco_rules,mend,$(TOP_BUILD)/9_eco.odb,$(TOP_BUILD)/9_mend.odb))
 
 # fill, final database, DEF, parasitics and netlist
-$(STAMPS)/top_final.sha: $(TOP_BUILD)/9_eco.odb FORCE
-	@$(STAMP) $@ flow/gfd_top/final.tcl $(TOP_SETTINGS) $(TOP_BUILD)/9_eco.odb
+$(STAMPS)/top_final.sha: $(TOP_BUILD)/9_mend.odb FORCE
+	@$(STAMP) $@ flow/gfd_top/final.tcl $(TOP_SETTINGS) $(TOP_BUILD)/9_mend.odb
 
 $(TOP_BUILD)/6_final.odb: $(STAMPS)/top_final.sha
-	$(call top_route_stage,flow/gfd_top/final.tcl,$(TOP_BUILD)/9_eco.odb,$@,final)
+	$(call top_route_stage,flow/gfd_top/final.tcl,$(TOP_BUILD)/9_mend.odb,$@,final)
 
 $(eval $(call top_report_rules,final,$(TOP_BUILD)/6_final.odb,TOP_SPEF=$(TOP_BUILD)/6_final.spef))
 

@@ -145,7 +145,7 @@ proc nets_in {lines} {
 # routed again as well, from a new global route, except the clock nets,
 # whose wires set the skew. returns the router's markers.
 proc route_touched {cells connections} {
-  global reports route_drc_iterations rerouted stuck_nets full_reroute
+  global reports route_drc_iterations rerouted stuck_nets full_reroute eco_name
   set block [ord::get_db_block]
   set touched {}
   foreach inst [$block getInsts] {
@@ -209,7 +209,7 @@ proc route_touched {cells connections} {
   # and a second route in the same session then stalled with shorts. the net
   # is listed and the stage stops with status 3, so that make runs it again
   # from the start with that net among the touched ones.
-  set drc_report $reports/eco_drc.rpt
+  set drc_report $reports/${eco_name}_drc.rpt
   file delete -force $drc_report
   utl::teeStringBegin
   set failed [catch {
@@ -222,7 +222,7 @@ proc route_touched {cells connections} {
     if {$message ne "DRT-1231" || [dict size $stuck] == 0} {
       stage_fail "detailed route stopped with $message: [lindex $lines 0]"
     }
-    set handle [open $reports/eco_stuck_nets.txt a]
+    set handle [open $reports/${eco_name}_stuck_nets.txt a]
     puts $handle [join [dict keys $stuck] \n]
     close $handle
     puts "pin access failed on [dict keys $stuck]"
@@ -244,8 +244,8 @@ proc route_touched {cells connections} {
 
 # nets that stopped an earlier attempt in pin access
 set stuck_nets {}
-if {[file exists $reports/eco_stuck_nets.txt]} {
-  set handle [open $reports/eco_stuck_nets.txt]
+if {[file exists $reports/${eco_name}_stuck_nets.txt]} {
+  set handle [open $reports/${eco_name}_stuck_nets.txt]
   set stuck_nets [split [string trim [read $handle]] \n]
   close $handle
 }
@@ -255,7 +255,7 @@ if {[file exists $reports/eco_stuck_nets.txt]} {
 # extracted parasitics stand for the rest
 define_process_corner -ext_model_index 0 X
 estimate_parasitics -placement
-extract_to $build/9_route.spef
+extract_to $build/${eco_name}_before.spef
 foreach mode {shift func} {
   use_mode $mode
   slack_figures before $mode
@@ -264,12 +264,14 @@ lassign [snapshot] original_cells original_connections
 set rerouted {}
 
 # repair
-# setup repair aims 10 ps past zero, for the detours of the rerouted nets
+# setup repair keeps a margin for the detours of the rerouted nets
 free_test_controls
 repair_design -slew_margin $slew_margin
-# buffer removal is left out, since at the top it crashed on nets whose
-# parasitics were estimates (signal 11 in estimateSlewsAfterBufferRemoval)
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+if {$skip_buffer_removal} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 # the scan inputs arrive from 0 ps in shift against 30 ps in func, so hold is
@@ -290,7 +292,7 @@ set markers [route_touched $original_cells $original_connections]
 # remaining misses are only reported, since a second route would cost as
 # much as the first.
 lassign [snapshot] cells connections
-extract_to $build/9_eco.spef
+extract_to $build/${eco_name}_after.spef
 set mended 0
 if {!$full_reroute} {
   unset_dont_use [get_lib_cells $hold_cells]
@@ -316,7 +318,7 @@ write_db $eco_out
 
 # slack after the change
 if {$mended > 0} {
-  extract_to $build/9_eco.spef
+  extract_to $build/${eco_name}_after.spef
 }
 foreach mode {shift func} {
   use_mode $mode
@@ -359,7 +361,7 @@ lappend lines "hold_delay_cells $mended"
 lappend lines "nets_rerouted [dict size $rerouted]"
 lappend lines "router_violations $markers"
 lappend lines "minutes [expr {([clock seconds] - $start) / 60}]"
-set handle [open $reports/eco_summary.txt w]
+set handle [open $reports/${eco_name}_summary.txt w]
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]

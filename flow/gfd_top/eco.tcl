@@ -27,6 +27,12 @@ set hold_margin 10
 set hold_buffer_percent 10
 set route_drc_iterations 64
 set misses_stop 0
+set eco_name eco
+set setup_margin 10
+
+# buffer removal is left out, since at the top it crashed on nets whose
+# parasitics were estimates (signal 11 in estimateSlewsAfterBufferRemoval)
+set skip_buffer_removal 1
 
 # the incremental route stopped twice in pin access (DRT-1231) on cells
 # beside new ones, also with those cells' nets rerouted, so every signal net
