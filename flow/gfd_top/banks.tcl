@@ -87,4 +87,23 @@ foreach channel $channels {
   $blockage setSoft
 }
 
+# margin obstructions
+# No row fits between a bank row and the die edge, so a wire along that
+# margin cannot be buffered. The horizontal layers are closed there, because
+# the router had sent scan outputs 156 um along the south margin.
+set die_y1 [[$block getDieArea] yMax]
+foreach name [dict values $banks] {
+  set box [[$block findInst $name] getBBox]
+  if {[$box yMin] < $die_y1 - [$box yMax]} {
+    set y0 0
+    set y1 [$box yMin]
+  } else {
+    set y0 [$box yMax]
+    set y1 $die_y1
+  }
+  foreach layer {M2 M4 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$box xMin] $y0 [$box xMax] $y1
+  }
+}
+
 write_db $::env(TOP_OUT)

@@ -250,6 +250,95 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf BUFx12f_ASAP7_75t_SL 
   -sink_clustering_enable -balance_levels -dont_use_dummy_load -apply_ndr none
 detailed_placement
 
+# far sinks of a leaf
+# The builder can give one leaf registers that lie far apart, such as the APB
+# registers beside the south-edge pins and others in the spine, 113 um
+# further north. Such a leaf's slew broke the 60 ps bar at its clock pins.
+# Sinks are split into groups as the gates were above, and every group but
+# the nearest gets a buffer of its own beside it, fed from the leaf's input.
+set leaf_span [expr {40 * $dbu}]
+set splits 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || !([string match SDF* [$master getName]] || [string match ICG* [$master getName]])} {
+      set loads {}
+      break
+    }
+    lappend loads $iterm
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $leaf_span} {
+    continue
+  }
+  set leaf [$driver getInst]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set clusters [load_clusters $loads]
+  set nearest 0
+  set best {}
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    set cluster [lindex $clusters $index]
+    set distance 0
+    foreach iterm $cluster {
+      lassign [[$iterm getInst] getLocation] x y
+      incr distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    }
+    set distance [expr {$distance / [llength $cluster]}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+      set nearest $index
+    }
+  }
+  set input [[$leaf findITerm A] getNet]
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    if {$index == $nearest} {
+      continue
+    }
+    set cluster [lindex $clusters $index]
+    set x 0
+    set y 0
+    foreach iterm $cluster {
+      lassign [[$iterm getInst] getLocation] lx ly
+      incr x $lx
+      incr y $ly
+    }
+    incr splits
+    set split_net [clock_buffer clock_split_$splits [[$leaf getMaster] getName] \
+      [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}] $input]
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+  }
+  puts [format "leaf %s: sinks over %.1f by %.1f um, split in %d" [$net getName] [expr {$width / double($dbu)}] \
+    [expr {$height / double($dbu)}] [llength $clusters]]
+}
+puts "leaf buffers added for far sinks: $splits"
+detailed_placement
+
+# scan chains by clock leaf
+source $::env(FLOW_DIR)/gfd_top/scan_order.tcl
+
 # timing with the built tree
 # the constraints are read again, now with propagated clocks and the port
 # budgets counted from the registers' mean arrival.

@@ -27,7 +27,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -39,11 +39,77 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # bank grid
 # The banks' supply pins are their M6 straps. The core's M7 straps pass over
 # each bank and drop via arrays onto every M6 pin they cross.
+# A bank's current enters the grid near the middle of its M6 pins, and the
+# M7 strap above carried up to 4 mA from there to the nearest M8 strap. M8
+# therefore runs at half the M9 pitch, which halves that distance.
+#
+# The core grid stops this halo short of each bank. It is one row less than
+# the placement halo, because the rail on the last row's outer edge got no
+# via stack where the straps ended on it, and the spine's first and last
+# rows then drew their ground from the channels, up to 155 um away.
+set rows [$block getRows]
+set row_height [expr {[[[lindex $rows 0] getSite] getHeight] / double($dbu)}]
+set grid_halo [expr {$bank_halo - $row_height}]
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master \
-  -halo [list $bank_halo $bank_halo $bank_halo $bank_halo]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+# rail taps
+# Every row rail must meet a via stack to the straps at least every two strap
+# pitches, so that no cell is fed along the thin rails alone.
+set tap_gap_limit [expr {2 * 10.8}]
+set taps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getTechVia] ne "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] ne "M2"} {
+        continue
+      }
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend taps $y [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set worst_gap 0
+set bare_rails 0
+foreach row $rows {
+  set box [$row getBBox]
+  foreach y [list [$box yMin] [$box yMax]] {
+    set xs [list [$box xMin]]
+    if {[dict exists $taps $y]} {
+      foreach x [dict get $taps $y] {
+        if {$x >= [$box xMin] && $x <= [$box xMax]} {
+          lappend xs $x
+        }
+      }
+    }
+    lappend xs [$box xMax]
+    set xs [lsort -integer $xs]
+    set gap 0
+    foreach a [lrange $xs 0 end-1] b [lrange $xs 1 end] {
+      set gap [expr {max($gap, $b - $a)}]
+    }
+    set gap [expr {$gap / double($dbu)}]
+    if {$gap > $tap_gap_limit} {
+      if {$bare_rails < 5} {
+        puts [format "rail at y %.3f um in row %s: %.1f um without a via stack" [expr {$y / double($dbu)}] \
+          [$row getName] $gap]
+      }
+      incr bare_rails
+    }
+    set worst_gap [expr {max($worst_gap, $gap)}]
+  }
+}
+puts [format "rail taps: longest gap %.1f um, %d rails over %.1f um" $worst_gap $bare_rails $tap_gap_limit]
+if {$bare_rails > 0} {
+  stage_fail "$bare_rails row rails go over $tap_gap_limit um without a via stack to the straps"
+}
 
 # The top has no supply pins: it is fed at the bumps below, so the check
 # needs no terminals.
