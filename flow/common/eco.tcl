@@ -294,7 +294,7 @@ set markers [route_touched $original_cells $original_connections]
 lassign [snapshot] cells connections
 extract_to $build/${eco_name}_after.spef
 set mended 0
-if {!$full_reroute} {
+if {!$full_reroute && $delay_cell_pass} {
   unset_dont_use [get_lib_cells $hold_cells]
   foreach mode {shift func} {
     use_mode $mode

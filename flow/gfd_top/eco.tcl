@@ -39,6 +39,7 @@ set skip_buffer_removal 1
 # of the top is routed again. a trial that rerouted the clock nets too lost
 # 20 ps of hold at FF.
 set full_reroute 1
+set delay_cell_pass 0
 
 # registers on a branch of the tree
 # the tree builder hung a few registers straight on branch buffers, whose

@@ -20,8 +20,10 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routi
 # repair limits
 # the full reroute of the ECO stage moves wires that its repair had judged by
 # their placement estimate. this pass judges slew and hold on the extracted
-# wiring, adds delay cells where routed hold still falls short, and routes
-# only the nets it touched.
+# wiring and routes only the nets it touched. its pass of delay cells is left
+# out: in a trial the one delay cell that it added left every cell of the top
+# unlocked for legalization, so 58,495 nets, the clock nets among them, were
+# to be routed again.
 set slew_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 5
@@ -32,5 +34,6 @@ set eco_name mend
 set setup_margin 0
 set skip_buffer_removal 1
 set full_reroute 0
+set delay_cell_pass 0
 
 source $::env(FLOW_DIR)/common/eco.tcl
