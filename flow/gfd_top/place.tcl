@@ -26,6 +26,82 @@ buffer_ports -inputs -outputs
 repair_tie_fanout -separation 1.0 [get_lib_pins */$tie_low_cell/L]
 repair_tie_fanout -separation 1.0 [get_lib_pins */$tie_high_cell/H]
 
+# channel waypoints
+# A south-edge pin reaches the spine only through its channel, since the
+# margins below the banks are closed to east-west wires. The placement
+# estimate does not know that, and sent the repair buffers of bank 3's and
+# bank 7's scan outputs along the margin, so the routed wires went round
+# through the spine unbuffered (0.45 ns of slew). A pin whose logic lies in
+# the spine or in a bank therefore passes a buffer at its channel's spine end.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set waypoint_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_primary]
+set channel_top [[[$block findInst u_bank0] getBBox] yMax]
+set waypoint_y [expr {$channel_top + round(($bank_halo + 0.27) * $dbu)}]
+set waypoints 0
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL" || [$port_net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "pclk"} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  if {[$pin_box yMax] > $channel_top} {
+    continue
+  }
+  # the port buffer and the net on its far side
+  set port_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[regexp {^(input|output)\d+$} [[$iterm getInst] getName]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq ""} {
+    continue
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set inner [[$port_buffer findITerm [expr {$input ? "Y" : "A"}]] getNet]
+  if {$inner eq "NULL"} {
+    continue
+  }
+  set far {}
+  set near 0
+  foreach iterm [$inner getITerms] {
+    if {[$iterm getInst] eq $port_buffer} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {([$box yMin] + [$box yMax]) / 2 < $channel_top - $dbu} {
+      incr near
+    }
+    lappend far $iterm
+  }
+  if {$near > 0 || [llength $far] == 0} {
+    continue
+  }
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  incr waypoints
+  set inst [odb::dbInst_create $block $waypoint_master channel_waypoint_$waypoints]
+  $inst setLocation [expr {$x - [$waypoint_master getWidth] / 2}] $waypoint_y
+  $inst setPlacementStatus PLACED
+  set outer [odb::dbNet_create $block channel_waypoint_$waypoints]
+  if {$input} {
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $outer
+    }
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $outer
+  } else {
+    set pin [$port_buffer findITerm A]
+    $pin disconnect
+    $pin connect $outer
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $outer
+  }
+}
+puts "channel waypoints: $waypoints"
+global_connect
+
 # repair at placement
 estimate_parasitics -placement
 repair_design
