@@ -10,5 +10,6 @@ of a hardened bank partition.
 
    plan
    interface
+   integration
    design_review
    models

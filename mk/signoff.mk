@@ -15,8 +15,9 @@ signoff-function-top:
 	$(SIGNOFF) run signoff/gfd_top.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/gfd_top.function
 
 # full sign-off of every level from a clean checkout
-# Every level is built to GDS first. The command and the project's own checks
-# then all run, whatever fails, and the last line gives the verdict of each.
+# Every level is built to GDS and its hand-off views first. The command and
+# the project's own checks then all run, whatever fails, and the last line
+# gives the verdict of each.
 # SIGNOFF_ARGS=--record records the figures.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT  := $(BUILD)/signoff
@@ -25,6 +26,7 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 
 signoff-build: bank-final bank-gds
 	$(MAKE) top-gds top-power-check
+	$(MAKE) views
 
 signoff: signoff-build
 	@status=0; summary=""; \
@@ -39,3 +41,15 @@ signoff: signoff-build
 	  if $$command; then summary="$$summary $$name=pass"; else summary="$$summary $$name=FAIL"; status=1; fi; \
 	done; \
 	echo "signoff:$$summary"; exit $$status
+
+# drop maps of the top's rails from its sign-off run
+# The system's Python has the NumPy and Pillow that the script needs.
+DROP_PYTHON ?= /usr/bin/python3
+
+.PHONY: top-drop-maps
+
+top-drop-maps:
+	@for net in VDD VSS; do \
+	  $(DROP_PYTHON) scripts/drop_map.py $(SIGNOFF_OUT)/gfd_top/ir/$$net.voltage.csv $$net 0.7 \
+	    $(SIGNOFF_OUT)/gfd_top/ir/drop_$$net.png || exit 1; \
+	done

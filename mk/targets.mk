@@ -7,7 +7,7 @@ TARGETS_BANK_ODB  ?= $(BUILD)/gfd_bank/6_final.odb
 # bank, before the clock tree and hold repair add their cells
 TARGETS_BANK_PLACED_ODB ?= $(BUILD)/gfd_bank/6_place.odb
 TARGETS_TOP_ODB   ?= $(BUILD)/gfd_top/6_final.odb
-TARGETS_BENCH_LOG ?= $(BUILD)/signoff/gfd_top.function/bench/run.test=latency.log
+TARGETS_BENCH_LOG ?= $(BUILD)/signoff/gfd_top/bench/run.test=latency.log
 TARGETS_ODB        = $(OPENROAD) -no_init -no_splash -threads 1 -python -exit scripts/targets.py
 
 # inputs of the negative tests, from bank-place and top-banks

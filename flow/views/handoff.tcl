@@ -3,7 +3,13 @@ source $::env(FLOW_DIR)/common/checks.tcl
 
 read_db $::env(VIEW_SOURCE)
 read_timing SS
+if {[info exists ::env(VIEW_BLOCK_LIBS)]} {
+  foreach lib $::env(VIEW_BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
 set block [ord::get_db_block]
+set name [$block getName]
 set out $::env(VIEW_DIR)
 set mode $::env(VIEW_MODE)
 
@@ -15,8 +21,8 @@ read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 read_constraints $::env(VIEW_SDC)
-write_sdc -no_timestamp $out/gfd_bank_$mode.sdc.tmp
-file rename -force $out/gfd_bank_$mode.sdc.tmp $out/gfd_bank_$mode.sdc
+write_sdc -no_timestamp $out/${name}_$mode.sdc.tmp
+file rename -force $out/${name}_$mode.sdc.tmp $out/${name}_$mode.sdc
 
 # netlist without fill and taps, and the parasitics, once
 if {$mode eq "func"} {
@@ -26,7 +32,10 @@ if {$mode eq "func"} {
       lappend physical $master
     }
   }
-  write_verilog -remove_cells $physical $out/gfd_bank.v.tmp
-  file rename -force $out/gfd_bank.v.tmp $out/gfd_bank.v
-  file copy -force $::env(VIEW_SPEF) $out/gfd_bank.spef
+  write_verilog -remove_cells $physical $out/$name.v.tmp
+  file rename -force $out/$name.v.tmp $out/$name.v
+  # cp, because file copy keeps the source's time (and copies a link as a
+  # link), so make would find the copy older than its stamp and run again
+  exec cp $::env(VIEW_SPEF) $out/$name.spef.tmp
+  file rename -force $out/$name.spef.tmp $out/$name.spef
 }
