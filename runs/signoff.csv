@@ -33,16 +33,16 @@ gfd_top,bench_latency_bank7_cycles,12
 gfd_top,bench_latency_cycles,12
 gfd_top,bench_random_requests_per_kcycle,2638
 gfd_top,bench_requests_per_kcycle,4000
-gfd_top,cell_area_um2,10115.5
+gfd_top,cell_area_um2,9704.19
 gfd_top,core_area_um2,178367
 gfd_top,die_area_um2,180527
 gfd_top,excepted_endpoints,360
 gfd_top,exceptions,8
-gfd_top,hold_slack_ns,-0.003363
+gfd_top,hold_slack_ns,0.005804
 gfd_top,max_delays_ns,1
 gfd_top,period_ns,1
-gfd_top,power_mw,221.52
-gfd_top,setup_slack_ns,0.00303
+gfd_top,power_mw,221.848
+gfd_top,setup_slack_ns,-0.00146
 gfd_top,synth_cells,47994
 gfd_top,timed_endpoints,59344
-gfd_top,wire_length_um,852110
+gfd_top,wire_length_um,871130
