@@ -7,7 +7,7 @@ FLAT_BUILD     := $(BUILD)/flat
 FLAT_SDC       ?= constraints/gfd_top.sdc
 FLAT_MODES     ?= func shift
 FLAT_CORNERS   ?= ss ff
-FLAT_SCRIPTS   := scripts/flat_timing.tcl scripts/clock_tree.tcl flow/common/platform.tcl
+FLAT_SCRIPTS   := scripts/flat_timing.tcl scripts/flat_budgets.tcl scripts/clock_tree.tcl flow/common/platform.tcl
 
 # FLAT_TOP_STAGE=place reads the placed top with estimated parasitics and an
 # ideal top clock, until the top is routed
@@ -40,13 +40,26 @@ FLAT_BANK_VERILOG := $(if $(wildcard $(FLAT_BANK_NETLIST)),$(FLAT_BANK_NETLIST),
 FLAT_TIMING_OUT := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_RUN)/timing_$(mode)_$(corner).txt))
 FLAT_CLOCK_OUT  := $(foreach corner,$(FLAT_CORNERS),$(FLAT_RUN)/clock_$(corner).txt)
 
+# the bank's port budgets, from its hand-off constraints of each mode, and
+# the figures that each timing session writes at the bank pins
+FLAT_BANK_VIEWS   ?= $(BUILD)/gfd_bank/views
+FLAT_BUDGET_SDCS  := $(foreach mode,$(FLAT_MODES),$(FLAT_BANK_VIEWS)/gfd_bank_$(mode).sdc)
+FLAT_BUDGET_FILES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_RUN)/budget_figures_$(mode)_$(corner).txt))
+FLAT_BUDGETS_OUT  := $(FLAT_RUN)/budgets.txt
+
 FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_VERILOG) FLAT_BANK_NETLIST=$(FLAT_BANK_VERILOG) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
            FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_SDC=$(FLAT_SDC) FLAT_TOP_CLOCK=$(FLAT_TOP_CLOCK)
 
 .PHONY: flat-timing clock-tree flat-negative
 
-flat-timing: $(FLAT_TIMING_OUT)
-	@$(call flat_verdict,FLAT,$^)
+# both verdicts are given before either fails the target
+flat-timing: $(FLAT_TIMING_OUT) $(FLAT_BUDGETS_OUT)
+	@status=0; \
+	( $(call flat_verdict,FLAT,$(FLAT_TIMING_OUT)) ) || status=1; \
+	grep -E '^overrun ' $(FLAT_BUDGETS_OUT) | head -n 20; \
+	echo "$(FLAT_BUDGETS_OUT): $$(tail -n 1 $(FLAT_BUDGETS_OUT))"; \
+	tail -n 1 $(FLAT_BUDGETS_OUT) | grep -qx "BUDGETS PASS" || { echo "BUDGETS FAIL"; status=1; }; \
+	exit $$status
 
 clock-tree: $(FLAT_CLOCK_OUT)
 	@$(call flat_verdict,CLOCK,$^)
@@ -58,7 +71,8 @@ if grep -L -x "$(1) PASS" $(2) | grep -q .; then echo "$(1) FAIL"; exit 1; fi; \
 echo "$(1) PASS"
 endef
 
-# one sta session: check, mode, corner, summary, log, extra environment
+# one sta session: check, mode, corner, summary, log, extra environment,
+# budget figures
 # A session that ends without a verdict has crashed or stopped on an error.
 define flat_session
 	@mkdir -p $(dir $(5))
@@ -68,6 +82,8 @@ define flat_session
 	  $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(5) 2>&1; \
 	  if ! tail -n 1 $(4) 2>/dev/null | grep -Eqx '(FLAT|CLOCK) (PASS|FAIL)'; then \
 	    tail -n 30 $(5); rm -f $(4); exit 1; fi
+	@if [ -n "$(7)" ] && [ "$$(tail -n 1 $(7) 2>/dev/null)" != end ]; then \
+	  tail -n 30 $(5); echo "flat: no budget figures in $(7)"; rm -f $(4); exit 1; fi
 	@grep -E '^(fail|session_s|peak_memory_mb)' $(4) || true
 endef
 
@@ -124,12 +140,28 @@ $(FLAT_RUN)/gfd_top.spef: $(STAMPS)/flat_$(FLAT_TOP_STAGE)_top_spef.sha
 	$(call flat_openroad,$(call flat_estimate_script,$(FLAT_TOP_ODB),$@.tmp),$@,$(FLAT_RUN)/logs/top_spef.log)
 
 # sessions
-$(STAMPS)/flat_$(FLAT_TOP_STAGE).sha: $(FLAT_TOP_VERILOG) $(FLAT_BANK_VERILOG) $(FLAT_TOP_SPEF) FORCE
+$(STAMPS)/flat_$(FLAT_TOP_STAGE).sha: $(FLAT_TOP_VERILOG) $(FLAT_BANK_VERILOG) $(FLAT_TOP_SPEF) $(FLAT_BUDGET_SDCS) FORCE
 	@$(STAMP) $@ --var TOP_CLOCK=$(FLAT_TOP_CLOCK) $(FLAT_SCRIPTS) $(FLAT_SDC) $(FLAT_TOP_VERILOG) \
-	  $(FLAT_BANK_VERILOG) $(FLAT_TOP_SPEF) $(FLAT_BANK_SPEF)
+	  $(FLAT_BANK_VERILOG) $(FLAT_TOP_SPEF) $(FLAT_BANK_SPEF) $(FLAT_BUDGET_SDCS)
+
+# budget figures of a timing session: mode, mode and corner
+flat_budget_env = FLAT_BUDGET_SDC=$(FLAT_BANK_VIEWS)/gfd_bank_$(1).sdc FLAT_BUDGET_OUT=$(FLAT_RUN)/budget_figures_$(2).txt
 
 $(FLAT_RUN)/timing_%.txt: $(STAMPS)/flat_$(FLAT_TOP_STAGE).sha
-	$(call flat_session,timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@,$(FLAT_RUN)/logs/timing_$*.log)
+	@rm -f $(FLAT_RUN)/budget_figures_$*.txt
+	$(call flat_session,timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@,$(FLAT_RUN)/logs/timing_$*.log,$(call flat_budget_env,$(word 1,$(subst _, ,$*)),$*),$(FLAT_RUN)/budget_figures_$*.txt)
+
+# the table: budgets of each mode, figures, output
+# It is written whatever its verdict, which flat-timing reads.
+define flat_budget_table
+	@rm -f $(3).tmp
+	@$(PYTHON) scripts/flat_budgets.py $(1) --figures $(2) --out $(3).tmp > /dev/null || true
+	@tail -n 1 $(3).tmp 2>/dev/null | grep -Eqx 'BUDGETS (PASS|FAIL)' || { echo "flat: no budget table $(3)"; exit 1; }
+	@mv $(3).tmp $(3)
+endef
+
+$(FLAT_BUDGETS_OUT): $(FLAT_TIMING_OUT) scripts/flat_budgets.py
+	$(call flat_budget_table,$(foreach mode,$(FLAT_MODES),--budgets $(mode)=$(FLAT_BANK_VIEWS)/gfd_bank_$(mode).sdc),$(FLAT_BUDGET_FILES),$@)
 
 $(FLAT_RUN)/clock_%.txt: $(STAMPS)/flat_$(FLAT_TOP_STAGE).sha
 	$(call flat_session,clock,func,$*,$@,$(FLAT_RUN)/logs/clock_$*.log)
@@ -137,8 +169,9 @@ $(FLAT_RUN)/clock_%.txt: $(STAMPS)/flat_$(FLAT_TOP_STAGE).sha
 # negative runs
 # Each check must fail on a bad input in a way that it does not on the good
 # one, whose verdict may fail for other reasons while the design is open. A
-# 300 ps clock must fail setup from the top into the banks, and 1 pF more on
-# the clock leaf of one SRAM in the bank parasitics must fail insertion or skew.
+# 300 ps clock must fail setup from the top into the banks, 1 pF more on
+# the clock leaf of one SRAM in the bank parasitics must fail insertion or
+# skew, and a budget of 100 ps for the slot_block inputs must be overrun.
 FLAT_NEGATIVE_MODE ?= func
 FLAT_NEGATIVE      := $(FLAT_RUN)/negative
 FLAT_GOOD_TIMING   := $(FLAT_RUN)/timing_$(FLAT_NEGATIVE_MODE)_ss.txt
@@ -161,7 +194,30 @@ $(FLAT_NEGATIVE)/timing.txt: $(FLAT_NEGATIVE)/tight_period.sdc $(STAMPS)/flat_$(
 $(FLAT_NEGATIVE)/clock.txt: $(FLAT_NEGATIVE)/bank_clock_load.spef $(STAMPS)/flat_$(FLAT_TOP_STAGE).sha
 	$(call flat_session,clock,func,ss,$@,$(FLAT_NEGATIVE)/clock.log,FLAT_BANK_SPEF=$<)
 
-flat-negative: $(FLAT_GOOD_TIMING) $(FLAT_NEGATIVE)/timing.txt $(FLAT_GOOD_CLOCK) $(FLAT_NEGATIVE)/clock.txt
+FLAT_TIGHT_MODE := $(firstword $(FLAT_MODES))
+
+$(FLAT_NEGATIVE)/gfd_bank_$(FLAT_TIGHT_MODE).sdc: $(FLAT_BANK_VIEWS)/gfd_bank_$(FLAT_TIGHT_MODE).sdc tests/flat/tighten_budget.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/flat/tighten_budget.py $< $@.tmp --group slot_block --max-ps 100
+	@mv $@.tmp $@
+
+$(FLAT_NEGATIVE)/budgets.txt: $(FLAT_NEGATIVE)/gfd_bank_$(FLAT_TIGHT_MODE).sdc $(FLAT_TIMING_OUT) scripts/flat_budgets.py
+	$(call flat_budget_table,$(foreach mode,$(FLAT_MODES),--budgets $(mode)=$(if $(filter $(FLAT_TIGHT_MODE),$(mode)),$<,$(FLAT_BANK_VIEWS)/gfd_bank_$(mode).sdc)),$(FLAT_BUDGET_FILES),$@)
+
+# the budget part alone needs no session of its own
+.PHONY: flat-budgets-negative
+flat-budgets-negative: $(FLAT_BUDGETS_OUT) $(FLAT_NEGATIVE)/budgets.txt
+	@! grep -Eq '^overrun $(FLAT_TIGHT_MODE) setup u_bank[0-9]/slot_block\[' $(FLAT_BUDGETS_OUT) \
+	  || { echo "flat-negative: the good budgets are overrun on slot_block too, so the tight one shows nothing"; exit 1; }
+	@grep -Eq '^overrun $(FLAT_TIGHT_MODE) setup u_bank[0-9]/slot_block\[' $(FLAT_NEGATIVE)/budgets.txt \
+	  && tail -n 1 $(FLAT_NEGATIVE)/budgets.txt | grep -qx "BUDGETS FAIL" \
+	  || { echo "flat-negative: the budget check did not fail on a 100 ps budget for slot_block"; exit 1; }
+	@grep -E '^overrun' $(FLAT_NEGATIVE)/budgets.txt | head -n 3
+	@tail -n 1 $(FLAT_NEGATIVE)/budgets.txt
+	@echo "flat-negative: the budget check fails on the tight budget where the good one does not"
+
+flat-negative: $(FLAT_GOOD_TIMING) $(FLAT_NEGATIVE)/timing.txt $(FLAT_GOOD_CLOCK) $(FLAT_NEGATIVE)/clock.txt \
+    flat-budgets-negative
 	@! grep -q '^fail: setup top_to_bank ' $(FLAT_GOOD_TIMING) \
 	  || { echo "flat-negative: the good input fails setup from the top into the banks too, so the bad one shows nothing"; exit 1; }
 	@grep -q '^fail: setup top_to_bank ' $(FLAT_NEGATIVE)/timing.txt \
@@ -172,4 +228,4 @@ flat-negative: $(FLAT_GOOD_TIMING) $(FLAT_NEGATIVE)/timing.txt $(FLAT_GOOD_CLOCK
 	  || { echo "flat-negative: the clock check did not fail insertion or skew with the loaded clock leaf"; exit 1; }
 	@grep -E '^(setup_wns_ps|setup_top_to_bank|fail)' $(FLAT_NEGATIVE)/timing.txt
 	@grep -E '^(insertion_max_ps|skew_ps|fail)' $(FLAT_NEGATIVE)/clock.txt
-	@echo "flat-negative: both checks fail on their bad input where the good input does not"
+	@echo "flat-negative: all three checks fail on their bad input where the good input does not"

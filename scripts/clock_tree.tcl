@@ -2,10 +2,14 @@
 set insertion_limit 600.0
 set skew_limit 100.0
 
+# The latest edge at each sink, without the derates, which are a margin of
+# the timing checks and no part of the tree's delay. The mean of the early
+# and late arrival would also halve the spread between the library's slow
+# and fast pin loads (10 ps inside a bank). The flow's stage report measures
+# the same, with the banks' registers from their view.
+unset_timing_derate
 worst_slack -max
 lassign [clock_sinks] flop_pins sram_pins
-
-# the mean of the early and late arrival, so that the derates cancel
 set arrivals {}
 set groups {top_flops {} bank_flops {} srams {}}
 set unclocked {}
@@ -28,9 +32,8 @@ foreach {group pins} [list flops $flop_pins srams $sram_pins] {
       lappend ideal $name
       continue
     }
-    set mean [expr {($early + $late) / 2.0}]
-    lappend arrivals [list $mean $name]
-    dict lappend groups $group_name $mean
+    lappend arrivals [list $late $name]
+    dict lappend groups $group_name $late
   }
 }
 

@@ -182,6 +182,16 @@ if {$top_clock eq "propagated"} {
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $sdc
 
+# The constraints ask for arrivals (the mean clock arrival of the port
+# budgets), and a load that they set on a port after the parasitics is timed
+# from the net's old reduced model until the parasitics are read again, so
+# they are read again here, as sign-off does. The top's alone would leave the
+# nets across the bank edges without their bank part.
+read_spef $top_spef
+for {set bank 0} {$bank < $banks} {incr bank} {
+  read_spef -path u_bank$bank $bank_spef
+}
+
 # clock gates in shift
 # scan_en holds the test enable of every clock gate at 1 in shift. sta then
 # drops the gate's plain clock arc for a conditional one that has a falling
@@ -412,3 +422,8 @@ foreach {side label} {max setup min hold} {
 note "paths $paths_file"
 note "session_s [expr {[clock seconds] - $start}]"
 finish
+
+# figures at the bank pins against the bank's port budgets, judged apart
+if {[info exists ::env(FLAT_BUDGET_SDC)]} {
+  source $script_dir/flat_budgets.tcl
+}

@@ -15,21 +15,32 @@ read_timing $corner
 if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
-read_constraints $::env(BANK_SDC)
 source $::env(FLOW_DIR)/common/rc.tcl
+
+# Estimates take the clock nets as clocks only once the constraints have made
+# them so, and the router needs the clocks too, so those stages read the
+# constraints first. Routed stages read the parasitics, the constraints and
+# the parasitics again, as sign-off does: the port budgets count from the
+# register nearest the mean clock arrival, which needs the wires, and a load
+# that the constraints set after the parasitics is timed from the old reduced
+# model until they are read again.
 switch $stage {
   place -
   cts {
+    read_constraints $::env(BANK_SDC)
     estimate_parasitics -placement
   }
   grt {
     # guides read back carry no parasitics, so the routes are made again
+    read_constraints $::env(BANK_SDC)
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
     global_route -congestion_iterations 50
     estimate_parasitics -global_routing
   }
   default {
+    read_spef $::env(BANK_SPEF)
+    read_constraints $::env(BANK_SDC)
     read_spef $::env(BANK_SPEF)
   }
 }

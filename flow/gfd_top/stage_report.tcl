@@ -14,18 +14,27 @@ file mkdir $reports
 read_db $::env(TOP_IN)
 read_timing $corner
 read_liberty $::env(BANK_LIB)
-set ::clock_tree_built 1
-read_constraints $::env(TOP_SDC)
 source $::env(FLOW_DIR)/common/rc.tcl
+set ::clock_tree_built 1
+
 # the tree and the global-route stage are read on global routes, because the
 # placement estimate takes every clock wire as M5 and overstates the trunk.
-# guides read back carry no parasitics, so the routes are made again.
+# guides read back carry no parasitics, so the routes are made again. the
+# router needs the clocks, so these stages read the constraints first.
+# Later stages read the parasitics, the constraints and the parasitics again,
+# as sign-off does: the port budgets count from the register nearest the mean
+# clock arrival, which needs the wires, and a load that the constraints set
+# after the parasitics is timed from the old reduced model until they are
+# read again.
 if {$stage in {cts grt}} {
+  read_constraints $::env(TOP_SDC)
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
   global_route -congestion_iterations 50 -allow_congestion
   estimate_parasitics -global_routing
 } else {
+  read_spef $::env(TOP_SPEF)
+  read_constraints $::env(TOP_SDC)
   read_spef $::env(TOP_SPEF)
 }
 set block [ord::get_db_block]
@@ -76,9 +85,7 @@ lappend lines [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 lappend lines [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
 lappend lines "hold_violations [sta::endpoint_violation_count min]"
 
-# clock arrivals
-# the banks' registers are counted at their clock pin plus the view's
-# insertion delay, so the domain figures rest on the view
+# port registers against the mean arrival, with the derates
 set domain_pins {}
 foreach pin [register_clock_pins] {
   if {[get_property [lindex [get_property $pin clocks] 0] full_name] eq "clk"} {
@@ -86,11 +93,31 @@ foreach pin [register_clock_pins] {
   }
 }
 lassign [arrival_spread $domain_pins] low mean high count
+lassign [arrival_spread [port_register_pins]] port_low port_mean port_high
+set port_lines [list [format "clock_port_register_ps %.1f %.1f %.1f (least, mean, most)" $port_low $port_mean $port_high]]
+lappend port_lines [format "clock_port_register_from_mean_ps %.1f %.1f" [expr {$port_low - $mean}] [expr {$port_high - $mean}]]
+report_clock_skew -include_internal_latency > $reports/clock_skew.txt
+report_clock_latency -include_internal_latency > $reports/clock_latency.txt
+
+report_checks -path_delay max -group_path_count 30 -format end > $reports/setup_ends.txt
+report_checks -path_delay max -group_path_count 20 -format summary > $reports/setup_worst.txt
+report_checks -path_delay min -group_path_count 30 -format end > $reports/hold_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+
+# clock arrivals
+# The insertion delay and the skew are read from the latest edge at each
+# register without the derates, which are a margin of the timing checks and
+# no part of the tree's delay. The view's insertion delay has no derates
+# either, so the banks' registers count as their clock pin plus that figure:
+# the earliest bank register as the view's earliest edge, the latest as its
+# latest. The flat clock check measures the same on both netlists.
+unset_timing_derate
+lassign [arrival_spread $domain_pins] low mean high count
 lappend lines [format "clock_register_ps %.1f %.1f %.1f (least, mean, most of %d)" $low $mean $high $count]
 lappend lines [format "clock_register_skew_ps %.1f" [expr {$high - $low}]]
-lassign [arrival_spread [port_register_pins]] port_low port_mean port_high
-lappend lines [format "clock_port_register_ps %.1f %.1f %.1f (least, mean, most)" $port_low $port_mean $port_high]
-lappend lines [format "clock_port_register_from_mean_ps %.1f %.1f" [expr {$port_low - $mean}] [expr {$port_high - $mean}]]
+lappend lines {*}$port_lines
 lassign [arrival_spread [get_pins u_bank*/clk]] bank_low bank_mean bank_high
 lassign [bank_clock $::env(BANK_LIB)] bank_first bank_middle bank_last bank_source
 lappend lines [format "clock_bank_pin_ps %.1f %.1f %.1f (least, mean, most)" $bank_low $bank_mean $bank_high]
@@ -101,17 +128,8 @@ set first [expr {min($low, $bank_low + $bank_first)}]
 set last [expr {max($high, $bank_high + $bank_last)}]
 lappend lines [format "clock_domain_skew_ps %.1f" [expr {$last - $first}]]
 lappend lines [format "clock_insertion_ps %.1f" $last]
-report_clock_skew -include_internal_latency > $reports/clock_skew.txt
-report_clock_latency -include_internal_latency > $reports/clock_latency.txt
 
 set handle [open $reports/summary.txt w]
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
-
-report_checks -path_delay max -group_path_count 30 -format end > $reports/setup_ends.txt
-report_checks -path_delay max -group_path_count 20 -format summary > $reports/setup_worst.txt
-report_checks -path_delay min -group_path_count 30 -format end > $reports/hold_ends.txt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
