@@ -188,3 +188,23 @@ scripts pass: channels 8.73 um, SLVT 8.39% of cells, hold buffers 2.08% of
 the cell area, latency 12 cycles in every bank.
 
 .. image:: img/top_route_3.png
+
+Flat run with the new scripts
+-----------------------------
+
+After the views' record (views_flat), ``make flat-timing clock-tree`` ran
+again on this run's final databases with the budget table and the clock
+script that reads the latest edge without derates (commit 41d0820). Timing
+gives the same figures as above. The budget table fails on 8 of the bank
+pins' groups, all at SS::
+
+    overrun func setup u_bank3/ret_eviction 493.1 ps against 420.0 ps (73.1 ps over)
+    overrun func setup u_bank3/ret_valid 484.6 ps against 420.0 ps (64.6 ps over)
+    overrun func setup u_bank3/scan_in[1] 634.8 ps against 560.0 ps (74.8 ps over)
+    overrun func setup u_bank7/scan_in[0] 599.1 ps against 560.0 ps (39.1 ps over)
+
+and the same four in shift. The scan inputs of banks 3 and 7 come from the
+test pins the same way round as the scan outputs above. The clock script now
+gives 587.5 ps of insertion and 114.9 ps of skew at SS, and 425.9 and 98.9 ps
+at FF (against 578.3 and 113.8 at SS with the earlier script, which averaged
+early and late arrivals).

@@ -27,8 +27,8 @@ The bank is signed off; the top is not.
 | Hold at SS and FF | met | bank +5.0 ps at FF (sign-off); top +5.8 ps at FF (sign-off), +3.6 ps flat | bank-route-4; top-route-3 |
 | Latency to result or invalidation | at most 12 cycles | 10 to a result and 12 to a back-invalidation in every bank (per-bank table in the plan) | bench latency run |
 | Throughput, sustained workload | 4000 requests a kilocycle | 4000; 3217 with banks drawn at random (no target) | bench workload runs |
-| Clock insertion delay | at most 600 ps | 578.3 ps at SS, flat, to a bank register (clock-tree script) | top-route-3 |
-| Clock skew across the domain | at most 100 ps | 113.8 ps at SS (fails), 98.5 ps at FF, flat (clock-tree script) | top-route-3 |
+| Clock insertion delay | at most 600 ps | 587.5 ps at SS, 425.9 ps at FF, flat, latest edge without derates (clock-tree script) | top-route-3 |
+| Clock skew across the domain | at most 100 ps | 114.9 ps at SS (fails), 98.9 ps at FF, flat (clock-tree script) | top-route-3 |
 | Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 12.4 ps; top 34.5 ps on `clk` and 11.6 ps on `pclk` at SS (sign-off) | bank-route-4; top-route-3 |
 | SLVT share | at most 25% of cells | bank 6.1%; top 8.4% | bank-route-4; top-route-3 |
 | Hold-buffer share | under 10% of cell area | bank 5.67%; top 2.08% | bank-route-4; top-route-3 |
@@ -64,7 +64,8 @@ Open, each in `signoff/pending` and record top_route_3:
 - clock-pin slew of 70.9 ps at TT on 3 APB registers;
 - flat setup -45.0 ps into bank 3, from 761 ps of slew at a bank input that
   the top's analysis does not see, since the bank's view sets no input slew
-  limit, and flat skew of 113.8 ps at SS;
+  limit, flat skew of 114.9 ps at SS, and the flat budget table, which
+  finds 8 bank pin groups of banks 3 and 7 over their budgets;
 - `make signoff` has not yet been run end to end from a clean checkout.
 
 ## RTL freeze
@@ -85,8 +86,9 @@ test, the four-state run, the sign-off lock, design,
 bench, coverage and mutant checks at both levels, the bank's flow through
 placement, the floorplan check, the early sign-off checks of both levels, the
 top through bank placement, and the negative tests of the target scripts.
-On a clean checkout of commit d6ac1ae, with other runs on the machine, it
-took 24 minutes (1,424 s), most of it in the mutant runs.
+On a clean checkout of commit 41d0820, with an empty home folder and other
+runs on the machine, it took 22 minutes (1,293 s), most of it in the mutant
+runs.
 
 `make signoff` builds both levels to GDS and their hand-off views from a
 clean checkout and runs the sign-off command on each, the scan shift check,
