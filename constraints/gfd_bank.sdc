@@ -63,6 +63,12 @@ set_load 10 [all_outputs]
 # rounded up to 10 ps. A minimum is the earliest arrival at FF less 30 ps,
 # rounded down to 10 ps and at least 0, so that hold repair pads only what
 # the top does not already give.
+# Three budgets were re-derived from the routed top, whose flat budget table
+# (run record top_route_3) found the east banks' retire outputs using 495 ps
+# and their scan inputs 635 ps in func and 4,538 ps in shift: ret_* 560,
+# scan_in 700 in func and 4,600 in shift, each the measured figure plus the
+# 30 ps of skew and about 35 ps for a rebuilt top. The bank's own paths to and
+# from these ports had 270 ps or more to spare against the old budgets.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
@@ -95,18 +101,18 @@ bank_inputs rst_n 40 560
 bank_outputs {result_*} 790
 bank_outputs {verdict_out_*} 650
 bank_outputs {table_rdata*} 690
-bank_outputs {ret_*} 420
+bank_outputs {ret_*} 560
 bank_outputs {error_* corrected_valid inject_done} 440
 bank_outputs {fill_*} 250
 
 # scan chains
-# In shift the top's scan ports are timed at 4 ns and up to 500 ps of the
-# top's wiring lie between them and the bank's, so the bank gives them 4.5 ns.
+# In shift the top's scan ports are timed at 4 ns and up to 600 ps of the
+# top's wiring lie between them and the bank's, so the bank gives them 4.6 ns.
 # In func the chains stand still and their ports take the measured budgets.
 if {$mode eq "func"} {
-  bank_inputs {scan_in*} 30 560
+  bank_inputs {scan_in*} 30 700
   bank_outputs {scan_out*} 630
 } else {
-  bank_inputs {scan_in*} 0 4500
+  bank_inputs {scan_in*} 0 4600
   bank_outputs {scan_out*} 4500
 }
