@@ -139,6 +139,20 @@ proc nets_in {lines} {
   return $found
 }
 
+# true when a non-default rule gives some layer a wider wire than its default
+proc widens {rule} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # route the touched nets again, the others keep their wires
 # a net is touched when its pins changed or when one of its cells is new,
 # moved or resized to another layout. with full_reroute every other net is
@@ -192,14 +206,17 @@ proc route_touched {cells connections} {
 
   # the router takes up every net with a non-default rule again, and the roots
   # of the clock tree then found no legal path between the wires that stay
-  # (419 of 462 markers in a trial). their rules are lifted for the route and
-  # set again after it, so their wires keep their shapes. the router writes
-  # them back as default-rule segments (TAPER in the DEF), of the same width,
-  # because the tree's rules only double the spacing.
+  # (419 of 462 markers in a trial). rules that only widen the spacing, as the
+  # tree builder's do, are lifted for the route and set again after it, so
+  # their wires keep their shapes: the router writes them back as default-rule
+  # segments (TAPER in the DEF) of the same width. a rule that widens a wire
+  # stays, since a wire written back at the default width has twice the
+  # resistance: the top's clock trunk lost half its M6 width so, and its bank
+  # clock pins spread from 2 to 35 ps (run record top_route_3).
   set ruled {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
+    if {$rule ne "NULL" && ![widens $rule]} {
       lappend ruled $net $rule
       $net setNonDefaultRule NULL
     }
