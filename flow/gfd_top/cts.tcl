@@ -258,6 +258,7 @@ detailed_placement
 # the nearest gets a buffer of its own beside it, fed from the leaf's input.
 set leaf_span [expr {40 * $dbu}]
 set splits 0
+set moved_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -330,10 +331,28 @@ foreach net [$block getNets] {
       $iterm connect $split_net
     }
   }
+  # the group that stays can itself lie far from the leaf buffer: in record
+  # top_route_3 three APB registers stayed 56 to 76 um south of theirs, and
+  # their clock pins had the worst slew of the top (70.9 ps at TT). the
+  # buffer then moves to the middle of that group.
+  set kept [lindex $clusters $nearest]
+  set x 0
+  set y 0
+  foreach iterm $kept {
+    lassign [[$iterm getInst] getLocation] lx ly
+    incr x $lx
+    incr y $ly
+  }
+  set x [expr {$x / [llength $kept]}]
+  set y [expr {$y / [llength $kept]}]
+  if {abs($x - $leaf_x) + abs($y - $leaf_y) > $leaf_span / 2} {
+    $leaf setLocation $x $y
+    incr moved_leaves
+  }
   puts [format "leaf %s: sinks over %.1f by %.1f um, split in %d" [$net getName] [expr {$width / double($dbu)}] \
     [expr {$height / double($dbu)}] [llength $clusters]]
 }
-puts "leaf buffers added for far sinks: $splits"
+puts "leaf buffers added for far sinks: $splits, leaf buffers moved to the group they kept: $moved_leaves"
 detailed_placement
 
 # scan chains by clock leaf
