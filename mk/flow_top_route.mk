@@ -123,7 +123,7 @@ $(TOP_BUILD)/final/gfd_top_layout.png: $(TOP_BUILD)/6_final.odb
 	  flow/gfd_top/images.tcl > $(TOP_LOGS)/images_final.log 2>&1 || { tail -n 20 $(TOP_LOGS)/images_final.log; exit 1; }
 
 # GDS, cells and banks as instances of their layouts
-$(STAMPS)/top_gds.sha: $(TOP_BUILD)/6_final.odb FORCE
+$(STAMPS)/top_gds.sha: $(TOP_BUILD)/6_final.odb $(BANK_GDS) FORCE
 	@$(STAMP) $@ flow/gfd_top/gds.py $(TOP_BUILD)/6_final.def $(VIEW_LEF) $(BANK_GDS)
 
 $(TOP_BUILD)/6_final.gds: $(STAMPS)/top_gds.sha
