@@ -96,6 +96,23 @@ foreach net {VDD VSS} {
   puts "feed points of $net on its M9 straps: $count"
 }
 
+# nets named as an instance
+# SPEF writes a net's inner nodes as net:index, and a reader takes such a
+# node for a pin of the instance of the same name, so the net stays without
+# parasitics (the channel waypoints of the placement stage, 26 drivers). Each
+# such net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL" || ![$net rename ${name}_net]} {
+      stage_fail "net $name, named as an instance, could not be renamed"
+    }
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # final database and DEF, written before extraction, which drops the router's patches
 write_db $::env(TOP_OUT)
 write_def $build/6_final.def
