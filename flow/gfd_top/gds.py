@@ -30,7 +30,7 @@ options.lefdef_config.lef_files = (
     [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
     + [os.path.join(lef_dir, f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in FLAVORS]
     + [os.path.join(lef_dir, f"{macro}.lef") for macro in MACROS]
-    + [bank_lef]  # noqa: F821
+    + [os.path.abspath(bank_lef)]  # noqa: F821
 )
 options.lefdef_config.read_lef_with_def = False
 
@@ -112,6 +112,14 @@ bank_streamed = streamed.cell(BANK)
 if bank_streamed is None or bank_streamed.child_instances() != bank_top.child_instances():
     print(f"ERROR: the streamed {BANK} holds a different number of instances than the bank's GDS")
     errors += 1
+# a bank macro that the DEF reader did not find in its LEF has no size, and
+# its mirrored copies then land on the row below
+bank_boxes = [inst.dbbox() for inst in top.each_inst() if inst.cell.name == BANK]
+for index, box in enumerate(bank_boxes):
+    for other in bank_boxes[index + 1:]:
+        if box.overlaps(other):
+            print(f"ERROR: bank copies at {box} and {other} overlap")
+            errors += 1
 names = [cell.name for cell in streamed.each_cell()]
 if len(names) != len(set(names)):
     print("ERROR: cell names repeat")
