@@ -9,13 +9,14 @@ corner. The core clock ``clk`` runs at 1.0 GHz and the APB clock ``pclk`` at
 100 MHz, asynchronous to it. The ports and their rules are given in the
 interface specification, which this document does not repeat.
 
-Every measured figure names the run it came from. ``top_route_3`` is the run
-record of the latest top and ``bank_route_4`` that of the bank. Rows that
-name ``top_route_2`` come from the top before it, which has the same outline,
-pins and banks. Figures marked ``views`` were read from the hand-off views
-that ``make views`` wrote from the final databases of top_route_2 and
-bank_route_4. The bank is signed off. The top is not, and its open items
-stand in the sign-off pending list with their figures.
+Every measured figure names the run it came from. ``clean_run_1`` is the run
+record of the latest build of both levels, from an empty build folder.
+``top_route_3`` and ``top_route_2`` are earlier tops with the same outline,
+pins and banks, and ``bank_route_4`` the bank before it. Figures marked
+``views`` were read from the hand-off views that ``make views`` wrote from
+the final databases of top_route_2 and bank_route_4. The bank is signed off.
+The top is not, and its open items stand in the sign-off pending list with
+their figures.
 
 Outline
 -------
@@ -119,22 +120,22 @@ top's own registers.
 =============================================================  ===============  ===============  =====  ============
 Figure (ps)                                                    SS               FF               Limit  Run
 =============================================================  ===============  ===============  =====  ============
-insertion to the latest flop or SRAM clock pin                 578.3            420.7            600    top_route_3
-earliest flop                                                  464.5            322.2                   top_route_3
-skew across the domain                                         113.8            98.5             100    top_route_3
-top flops, least / mean / most                                 464.5 / 495.0    322.2 / 347.4           top_route_3
-                                                               / 538.3          / 381.2
-bank flops, least / mean / most                                484.0 / 534.2    347.3 / 385.2           top_route_3
-                                                               / 578.3          / 416.5
-SRAM clock pins, least / mean / most                           529.4 / 554.3    377.9 / 397.9           top_route_3
-                                                               / 578.1          / 420.7
-mean arrival at the top's registers, ``clk``                   505.7            356.7                   top_route_2
-mean arrival at the top's registers, ``pclk``                  110.7            74.3                    top_route_2
-port registers on ``clk``, farthest from the mean (1,280)      25.3             21.0             50     top_route_2
-port registers on ``pclk``, farthest from the mean (83)        29.3             30.8             500    top_route_2
+insertion to the latest flop or SRAM clock pin                 557.6            395.5            600    clean_run_1
+earliest flop                                                  471.0            323.1                   clean_run_1
+skew across the domain                                         86.6             72.3             100    clean_run_1
+top flops, least / mean / most                                 471.0 / 494.3    323.1 / 341.0           clean_run_1
+                                                               / 523.1          / 371.1
+bank flops, least / mean / most                                478.3 / 520.7    341.6 / 371.3           clean_run_1
+                                                               / 555.4          / 395.1
+SRAM clock pins, least / mean / most                           538.5 / 548.6    381.6 / 389.3           clean_run_1
+                                                               / 557.6          / 395.5
+mean arrival at the top's registers, ``clk``                   485.9            335.9                   clean_run_1
+mean arrival at the top's registers, ``pclk``                  111.8            75.2                    clean_run_1
+port registers on ``clk``, farthest from the mean (1,280)      19.6             15.1             50     clean_run_1
+port registers on ``pclk``, farthest from the mean (83)        13.2             15.3             500    clean_run_1
 =============================================================  ===============  ===============  =====  ============
 
-At TT the mean arrival is 408.3 ps on ``clk`` and 86.4 ps on ``pclk``.
+At TT the mean arrival is 387.9 ps on ``clk`` and 87.2 ps on ``pclk``.
 
 Every port budget below counts from the mean arrival of the block's own
 registers, not from the ``clk`` pin. The integrator must therefore clock the
@@ -405,12 +406,13 @@ estimates:
   own registers are closed inside it, and the models carry no power.
 - The models are written without drivers on the inputs, since the
   integrator's cells drive the pins.
-- The top's model times the banks by the bank's model, which sets no slew
-  limit on the bank's inputs and leaves out the bank's own derates. The
-  project's flat run over both levels' netlists and SPEF reads -45.0 ps at SS
-  on one path from the spine into bank 3
-  (``g_launch[0].u_launch.pick_port[0]`` to ``u_slot.block_0[11]``), where
-  761 ps of slew reach the bank's pin (top_route_3, open).
+- The bank's model is a set of measured tables: setup and hold at each
+  input against the slews at the pin and at ``clk``, with the bank's derates
+  in force, and an input slew limit of 320 ps. The top's model is the tool's
+  own, for a sharp edge at every pin, since its ports run on two clocks with
+  budgets counted from a register. The project's flat run over both levels'
+  netlists and SPEF reads +15.2 ps at SS from the top into the banks and
+  -3.7 ps inside the top (clean_run_1, open).
 - The top's models at SS give the ``clk`` clock-tree path as 437.5 ps for the
   minimum and 337.1 ps for the maximum (views), the minimum above the
   maximum. The cause is not traced. The insertion figures of the section

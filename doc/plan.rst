@@ -660,21 +660,44 @@ four-state run, the flow through global placement of the bank, the early
 constraint checks of every level, the check of the placed design against this
 floorplan, and the negative tests of the target scripts.
 
-Three mutants of the top survive the bench. Each changes behaviour that the
-interface specification leaves free or that no port can show, so the bench
-has nothing to check.
+Mutants of the top that survive the bench are listed below with the reason
+that no test sees them. The draw of a sign-off run decides which of them
+appear.
 
 =========  ==============================================  ==================================================
 Mutant     Change                                          Why no test can see it
 =========  ==============================================  ==================================================
-23         one bit of ``core_rdata`` set while a grant     ``apb_rdata`` is defined only in a read transfer
-           table write is applied
+23         one bit of ``core_rdata`` set while a grant     ``apb_rdata`` is defined only in a read transfer.
+           table write is applied                          A bounded proof of the APB interface and the
+                                                           configuration controller (abc pdr, no core reset,
+                                                           APB resets over at least two ``pclk`` edges) found
+                                                           ``apb_rdata`` equal at every completed read and
+                                                           every other output equal in every cycle
 96         ``core_error`` loaded from the address decode   the flag is taken only with the acknowledge, and
            in every state, not only in APPLY               the decode of the held address does not change
-                                                           while a request is pending
+                                                           while a request is pending. The same proof found
+                                                           every output equal. With core resets between
+                                                           transfers it did not finish, and in the reset
+                                                           windows below the design itself breaks the
+                                                           interface specification
 109        one arbiter's round-robin pointer reset to a    which port goes first on one bank is free
            different port
 =========  ==============================================  ==================================================
+
+The proofs were run outside the repository's checks and are not repeated by
+any target.
+
+A core reset that starts about 20 to 45 ns after ``apb_sel`` rises lets the
+transfer complete after the reset without ``apb_slverr``, with read data of
+zero: an INFO read returns zero and a read of an unlisted address passes.
+The interface specification (Resets, Core reset alone, and Registers) rules
+this out. The reset clears ``core_rdata`` and ``core_error`` while the APB
+side still holds the synchronized acknowledge. ``make bench-reset-apb``
+sweeps the reset across the handshake and fails on the frozen RTL. The fix
+belongs in the configuration controller and has not been made. An APB reset
+pulse that spans one ``pclk`` edge just after the acknowledge leaves the old
+acknowledge in the synchronizer as well, but the integration notes require
+the APB reset to stay low across two rising edges, so no run tests it.
 
 Figures measured by runs are kept in the run records, each
 with the run that produced it. The figures in this plan are derived, not

@@ -78,11 +78,12 @@ BENCH_ARGS_latency               := +test=latency
 BENCH_ARGS_workload              := +test=workload
 BENCH_ARGS_workload_random_banks := +test=workload +banks=random
 BENCH_ARGS_random                := +test=random
+BENCH_ARGS_core_reset_apb        := +test=core_reset_apb
 BENCH_THROUGHPUT := workload workload_random_banks random
 
 bench_command = $(TRACE_TOP) $(BENCH_ARGS_$(1)) +verilator+seed+$(BENCH_SEED) +period_ns=$(TRACE_PERIOD)
 
-.PHONY: bench-latency bench-throughput bench-negative
+.PHONY: bench-latency bench-throughput bench-negative bench-reset-apb
 .PRECIOUS: $(BENCH_DIR)/%.log
 
 $(STAMPS)/bench_runs.sha: $(TRACE_BENCH) FORCE
@@ -131,3 +132,16 @@ bench-negative: bench-latency
 	  || { cat $(BENCH_NEGATIVE)/figure.log; echo "bench-negative: the log without a figure failed for another reason"; exit 1; }
 	@for log in limit missing figure; do grep -m 1 -E '^fault|no FIGURE' $(BENCH_NEGATIVE)/$$log.log; done
 	@echo "bench-negative: the latency check and the throughput table fail on their bad inputs"
+
+# core resets swept across an APB handshake
+# The sign-off bench list is full at twelve runs, so this run stands on its
+# own. It fails on the frozen RTL and is listed in signoff/pending.
+bench-reset-apb: $(STAMPS)/bench_runs.sha
+	@mkdir -p $(BENCH_DIR)
+	@echo "bench: $(call bench_command,core_reset_apb)"
+	@$(TRACE_BENCH) $(BENCH_ARGS_core_reset_apb) +verilator+seed+$(BENCH_SEED) +period_ns=$(TRACE_PERIOD) \
+	  > $(BENCH_DIR)/core_reset_apb.log 2>&1; \
+	verdict=$$(grep '^BENCH ' $(BENCH_DIR)/core_reset_apb.log | tail -n 1); \
+	grep -m 5 '^ERROR' $(BENCH_DIR)/core_reset_apb.log; \
+	echo "$${verdict:-no BENCH line}"; \
+	[ "$$verdict" = "BENCH PASS" ]

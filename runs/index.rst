@@ -29,6 +29,7 @@ top-eco-1         top      d6ac1ae+  final           +6.5       0              -
 top-route-2       top      e6b19e4   GDS, sign-off   +3.0       0              -3.4    0         0      62,858 cells     top_route_2
 top-route-3       top      96f4e52   GDS, sign-off   -1.5       -0.0015        +5.8    0         0      57,090 cells     top_route_3
 views-flat        both     cf7047e+  flat timing     -13.3      -0.018         -3.4    --        --     --               views_flat
+clean-1           both     b886481   GDS, sign-off   -3.7       -0.023         +5.0    0         0      57,232 cells     clean_run_1
 ================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
 
 Each record is the file of its name in this folder.

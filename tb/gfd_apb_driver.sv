@@ -29,6 +29,7 @@ module gfd_apb_driver (
     if (sb.apb_queue.size() != 0) begin
       current = sb.apb_queue.pop_front();
       current.start_cycle = cycle;
+      current.start_time = $realtime;
       apb_sel <= 1;
       apb_enable <= 0;
       apb_write <= current.write;

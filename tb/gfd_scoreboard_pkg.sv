@@ -712,6 +712,8 @@ package gfd_scoreboard_pkg;
       op.done_time = $realtime;
       if (trace)
         $display("TRACE APB %0d %s %0h %0h %0h", cycle, op.write ? "W" : "R", op.address, op.write ? op.wdata : op.rdata, op.slverr);
+      if (op.record_only)
+        return;
       if (core_state == 1)
         return;
       if (core_state == 2) begin

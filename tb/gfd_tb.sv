@@ -82,13 +82,15 @@ module gfd_tb;
   end
 
   // pclk is offset so that its edges fall between clk edges at the usual periods
+  localparam realtime PCLK_PERIOD = 10ns;
+
   initial begin
     #3.3ns;
     forever begin
       pclk = 1;
-      #5ns;
+      #(PCLK_PERIOD / 2);
       pclk = 0;
-      #5ns;
+      #(PCLK_PERIOD / 2);
     end
   end
 
@@ -104,6 +106,7 @@ module gfd_tb;
   int grace = 0;
   longint release_cycle = 0;
   longint sweep_end_cycle = 0;
+  realtime sweep_end_time = 0;
   bit reset_seen = 0;
   int apb_reset_edges = 0;
 
@@ -131,6 +134,7 @@ module gfd_tb;
         fail($sformatf("fabric ready rose only %0d cycles after core reset", cycle - release_cycle));
       sb.core_state = 0;
       sweep_end_cycle = cycle;
+      sweep_end_time = $realtime;
     end
 
     if (sb.core_state == 2 || sb.core_state == 3) begin
@@ -1586,6 +1590,136 @@ module gfd_tb;
     finish_run();
   endtask
 
+  // short core resets swept across one APB transfer, in mid-traffic
+  realtime core_reset_fall = 0;
+  realtime core_reset_rise = 0;
+
+  task automatic core_reset_pulse(realtime width);
+    rst_n = 0;
+    core_reset_fall = $realtime;
+    if (trace)
+      $display("TRACE RST %0d core assert", cycle);
+    #(width);
+    rst_n = 1;
+    core_reset_rise = $realtime;
+    if (trace)
+      $display("TRACE RST %0d core release", cycle);
+  endtask
+
+  function automatic string transfer_kind(gfd_apb_op op);
+    if (op.write)
+      return "write";
+    return "read";
+  endfunction
+
+  // The core's out-of-reset flag changes on the fourth clk edge of the reset synchronizer (fifth on
+  // release) and takes three more pclk edges to reach a completed transfer. The reset answer is
+  // therefore accepted up to that long after rst_n rises, and the register's own answer up to that
+  // long after it falls.
+  function automatic void judge_around_reset(gfd_apb_op op, string role, realtime offset);
+    bit listed = sb.model.register_kind(op.address) != 0;
+    bit reset_answer = op.done_time > core_reset_fall && op.done_time <= core_reset_rise + 5 * period + 3 * PCLK_PERIOD;
+    bit held = op.done_time >= core_reset_fall + 4 * period + 3 * PCLK_PERIOD && op.done_time < sweep_end_time;
+    bit [31:0] expected = sb.model.read_register(op.address);
+    string what = $sformatf("%s %s of %04h, core reset %0.1f ns after apb_sel rose, completed %0.1f ns after rst_n rose",
+                            role, transfer_kind(op), op.address, offset / 1ns, (op.done_time - core_reset_rise) / 1ns);
+    if (!op.done || op.dropped)
+      return;
+    if (op.slverr) begin
+      if (listed && !reset_answer)
+        fail({what, ": apb_slverr outside core reset"}, "apb_slverr outside core reset");
+      else if (!listed && held && !reset_answer)
+        fail({what, ": completed during the initialization sweep"}, "completed during the initialization sweep");
+      else if (!op.write && op.rdata != 0 && (listed || held))
+        fail($sformatf("%s: apb_slverr with read data %08h, not zero", what, op.rdata), "reset answer with read data");
+      return;
+    end
+    if (!listed)
+      fail({what, ": unlisted address completed without apb_slverr"}, "unlisted address without apb_slverr");
+    else if (held)
+      fail({what, ": completed without apb_slverr during core reset or the sweep"}, "no apb_slverr during core reset or the sweep");
+    else if (op.write) begin
+      if (op.done_time >= sweep_end_time)
+        sb.model.write_register(op.address, op.wdata);
+    end else if (op.rdata != expected)
+      fail($sformatf("%s: read %08h without apb_slverr, expected %08h, or apb_slverr and zero", what, op.rdata, expected),
+           "read without apb_slverr gave wrong data");
+  endfunction
+
+  // the tables of hosts 0 to 3, all in bank 0
+  task automatic small_tables();
+    gfd_apb_op op;
+    for (int h = 0; h < 4; h++)
+      op = apb_post(1, reg_source_id(h), {1'b1, 19'd0, spid_of(h)});
+    op = apb_post(1, reg_decoder(0, DEC_BASE), 32'(D0_REGION));
+    op = apb_post(1, reg_decoder(0, DEC_LIMIT), 32'(D0_REGION + 3));
+    op = apb_post(1, reg_decoder(0, DEC_OFFSET), 32'(29'h100 - D0_REGION));
+    op = apb_post(1, reg_decoder(0, DEC_CONTROL), {24'd0, D0_PARTITION, 4'b0011});
+    op = apb_post(1, reg_grant(0, 16, 0), grant_word(0));
+    op = apb_post(1, reg_grant(0, 16, 1), grant_word(0));
+    apb_wait(op);
+  endtask
+
+  // Each step resets the core for 12 cycles at a later point of an INFO read, a read of an unlisted
+  // address or a grant write. An INFO read is presented as soon as rst_n rises, and the grant word
+  // is read back after the sweep.
+  task automatic test_core_reset_apb();
+    mix_t m = default_mix();
+    bit [15:0] grant_address = reg_grant(6, 77, 2);
+    int first_cycle = 0;
+    int busy = 0;
+    bring_up();
+    m.host_high = 3;
+    m.idle_percent = 50;
+
+    for (int step = 0; step < 41; step++) begin
+      realtime offset = step * 1.3ns;
+      gfd_apb_op op;
+      gfd_apb_op next;
+      gfd_apb_op back;
+      random_traffic(60, m);
+      cycles(20);
+      case (step % 3)
+        0: op = apb_post(0, REG_INFO);
+        1: op = apb_post(0, 16'h0040);
+        default: op = apb_post(1, grant_address, $urandom);
+      endcase
+      op.record_only = 1;
+      while (!apb_sel)
+        @(apb_sel);
+      #(offset);
+      if (!sb.idle())
+        busy++;
+      core_reset_pulse(12 * period);
+      next = apb_post(0, REG_INFO);
+      next.record_only = 1;
+      apb_wait(op);
+      apb_wait(next);
+      wait_sweep();
+
+      judge_around_reset(op, "swept", offset);
+      judge_around_reset(next, "next", offset);
+      if (next.start_time <= core_reset_rise + PCLK_PERIOD)
+        first_cycle++;
+      note($sformatf("core reset %0.1f ns into a %s of %04h: slverr %0d rdata %08h %0.1f ns after rst_n rose",
+                     offset / 1ns, transfer_kind(op), op.address, op.slverr, op.rdata,
+                     (op.done_time - core_reset_rise) / 1ns));
+      if (op.write) begin
+        back = apb_post(0, grant_address);
+        back.record_only = 1;
+        apb_wait(back);
+        judge_around_reset(back, "read-back", offset);
+      end
+      small_tables();
+    end
+
+    note($sformatf("%0d of 41 resets came with requests queued or in flight, and %0d of 41 INFO reads were presented in the first pclk cycle after rst_n rose",
+                   busy, first_cycle));
+    if (first_cycle == 0)
+      fail("no APB transfer was presented in the first pclk cycle after a core reset");
+    finish_run();
+  endtask
+
   initial begin
     @(posedge clk);
     case (test_name)
@@ -1601,6 +1735,7 @@ module gfd_tb;
       "table_writes": test_table_writes();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
+      "core_reset_apb": test_core_reset_apb();
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);
         $finish;

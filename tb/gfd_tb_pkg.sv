@@ -204,7 +204,9 @@ package gfd_tb_pkg;
     bit done = 0;
     bit dropped = 0;
     bit check = 1;
+    bit record_only = 0;
     longint start_cycle;
+    realtime start_time;
     longint done_cycle;
     realtime done_time;
   endclass

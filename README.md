@@ -14,59 +14,65 @@ copies of one hardened partition, `gfd_bank` (`u_bank0` to `u_bank7`). Each
 bank serves four hosts with a 256x128 grant SRAM and five 256x64 directory
 ways.
 
-![The routed top](runs/img/top_route_3.png)
+![The routed top](runs/img/clean_run_1.png)
 
 ## Targets
 
-Figures name the run record in `runs/` or the bench run that produced them.
-The bank is signed off; the top is not.
+Every figure comes from one `make signoff` on an empty build folder, run
+record clean_run_1 at commit b886481, unless the row names another run. The
+bank is signed off. The top is not: it misses setup by 3.7 ps.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +21.1 ps (sign-off); top +0.5 ps between registers with the bank's views, and -1.5 ps at one scan output (sign-off); flat -45.0 ps on one top-to-bank path | bank-route-4; top-route-3 |
-| Hold at SS and FF | met | bank +5.0 ps at FF (sign-off); top +5.8 ps at FF (sign-off), +3.6 ps flat | bank-route-4; top-route-3 |
+| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +10.4 ps (sign-off); top -3.7 ps on 11 of 29,130 endpoints, ten of them clock-gate enables (sign-off and flat); flat top to bank +15.2 ps, bank to top +37.1 ps | clean-1 |
+| Hold at SS and FF | met | bank +2.1 ps (shift) and +5.0 ps (func) at FF (sign-off); top +5.0 ps at FF (sign-off); flat +3.4 ps at FF | clean-1 |
 | Latency to result or invalidation | at most 12 cycles | 10 to a result and 12 to a back-invalidation in every bank (per-bank table in the plan) | bench latency run |
 | Throughput, sustained workload | 4000 requests a kilocycle | 4000; 3217 with banks drawn at random (no target) | bench workload runs |
-| Clock insertion delay | at most 600 ps | 587.5 ps at SS, 425.9 ps at FF, flat, latest edge without derates (clock-tree script) | top-route-3 |
-| Clock skew across the domain | at most 100 ps | 114.9 ps at SS (fails), 98.9 ps at FF, flat (clock-tree script) | top-route-3 |
-| Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 12.4 ps; top 34.5 ps on `clk` and 11.6 ps on `pclk` at SS (sign-off) | bank-route-4; top-route-3 |
-| SLVT share | at most 25% of cells | bank 6.1%; top 8.4% | bank-route-4; top-route-3 |
-| Hold-buffer share | under 10% of cell area | bank 5.67%; top 2.08% | bank-route-4; top-route-3 |
-| Partition utilization | 54% | 53.8% placed, 56.5% final | bank-route-4 |
-| Outline | bank at most 17,100 um2, top at most 183,400 um2 | bank 17,052 um2; top 180,527 um2 | bank-route-4; top-route-3 |
-| Channels between partitions | at most 12 um | 8.7 um | top-route-3 |
-| Layers | bank M1-M6, top M7, M8-M9 power | bank routed on M2-M6; top on M2-M7, grid M5-M9 | bank-route-4; top-route-3 |
-| IR drop | 3% a rail (1% bank, 2% top) | bank 0.28%; top VDD 1.56%, VSS 1.22% (sign-off); sum 1.84% | bank-route-4; top-route-3 |
-| Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis) | bank-route-4 |
-| Top size | about 17,000 cells (estimate) | 47,994 cells in synthesis, to which the plan is corrected (the stores are listed there); 57,090 at final | top-route-3 |
+| Clock insertion delay | at most 600 ps | 557.6 ps at SS, 395.5 ps at FF, flat, latest edge without derates (clock-tree script) | clean-1 |
+| Clock skew across the domain | at most 100 ps | 86.6 ps at SS, 72.3 ps at FF, flat (clock-tree script) | clean-1 |
+| Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 19.7 ps; top 19.6 ps on `clk` and 13.2 ps on `pclk` at SS (sign-off) | clean-1 |
+| Clock-pin slew | 60 ps at TT | bank 51.5 ps; top 54.7 ps (sign-off) | clean-1 |
+| SLVT share | at most 25% of cells | bank 5.8%; top 8.5% | clean-1 |
+| Hold-buffer share | under 10% of cell area | bank 5.76%; top 1.91% | clean-1 |
+| Partition utilization | 54% | 53.8% placed, 56.5% final | clean-1 |
+| Outline | bank at most 17,100 um2, top at most 183,400 um2 | bank 17,052 um2; top 180,527 um2 | clean-1 |
+| Channels between partitions | at most 12 um | 8.7 um | clean-1 |
+| Layers | bank M1-M6, top M7, M8-M9 power | bank routed on M2-M6; top on M2-M7, grid M5-M9 | clean-1 |
+| IR drop | 3% a rail (1% bank, 2% top) | bank 0.30%; top VDD 1.56%, VSS 1.22% (sign-off); sum 1.86% | clean-1 |
+| Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis), 27,271 at final | clean-1 |
+| Top size | about 17,000 cells (estimate) | 47,994 cells in synthesis, to which the plan is corrected (the stores are listed there); 57,232 at final | clean-1 |
 
 ## Status
 
-The bank is signed off: its full sign-off run passes (record bank_route_4),
-and a rebuild with the common ECO stage gave byte-identical ECO and final
-databases. The top is not signed off. Its latest full sign-off run (record
-top_route_3) passes every check but three, each in `signoff/pending` with
-its figure and cause, and its IR drop and hold now pass. The RTL is frozen.
+`make signoff` was run on an empty build folder (record clean_run_1). It
+gave SIGNOFF PASS for gfd_bank. For gfd_top it gave FAIL, because the pending
+list still held two rows whose checks now pass. With them removed, sign-off on
+the same build gave SIGNOFF OPEN, with setup at SS the only open check. The
+scan shift, four-state, clock-tree and target scripts pass. Flat timing fails
+on the same 3.7 ps, and the flat budget table on one pin (a shift hold at
+bank 5 2.7 ps short of its budget). Release 1.0 has not been made, since the
+top is not signed off.
+
+A core reset during an APB transfer can let the transfer complete without
+`apb_slverr` and with read data of zero, which the interface specification
+rules out. `make bench-reset-apb` shows it and fails on the frozen RTL. The
+fix has not been made. The plan's Verification section gives the details.
 
 Closed: the interface specification, the plan, the design review table,
 the Murphi models of the messages and of one bank's pipeline, the Python
 reference model and its trace check, the RTL of both levels, the
-self-checking bench (all twelve runs pass, mutants and coverage in CI), the
-per-bank latency table, the four-state run, the constraints of both modes,
-the bank's flow to GDS with its ECO stage, the top's flow to GDS with its
-ECO and mend stages, and the hand-off views of both levels (`make views`).
+self-checking bench (twelve sign-off runs pass, mutants and coverage in CI),
+the per-bank latency table, the four-state run, the constraints of both
+modes, the bank's flow to GDS with its ECO stage, the top's flow to GDS with
+its ECO and mend stages, and the hand-off views of both levels
+(`make views`).
 
-Open, each in `signoff/pending` and record top_route_3:
+Open, each in `signoff/pending`:
 
-- two scan-output wires of banks 3 and 7 that go round through the spine
-  unbuffered (slew 0.457 ns on 4 pins, output setup -1.5 ps); placement now
-  buffers them at the test channel, not yet run;
-- clock-pin slew of 70.9 ps at TT on 3 APB registers;
-- flat setup -45.0 ps into bank 3, from 761 ps of slew at a bank input that
-  the top's analysis does not see, since the bank's view sets no input slew
-  limit, flat skew of 114.9 ps at SS, and the flat budget table, which
-  finds 8 bank pin groups of banks 3 and 7 over their budgets;
-- `make signoff` has not yet been run end to end from a clean checkout.
+- top setup -3.7 ps at SS on 11 endpoints, left by the ECO stage's full
+  reroute and not repaired by the mend stage;
+- one flat budget overrun of 2.7 ps (shift hold, bank 5);
+- the APB transfer across a core reset (`make bench-reset-apb`).
 
 ## RTL freeze
 
@@ -99,14 +105,16 @@ be used for a dry run. The stages can also be run one by one:
 and its views), then `make top-place top-cts top-grt top-droute top-eco
 top-mend top-final top-gds`, `make views` (both levels' GDS, LEF, Liberty,
 netlist, SPEF and SDC with a manifest, into `build/NAME/views/`), and
-`make flat-timing clock-tree` on the final databases. At 8 threads the top
-takes about 12 minutes for the tree, 22 for global route, 26 for detailed
-route, 29 for the ECO stage and 16 for the mend stage (record top_route_3).
+`make flat-timing clock-tree` on the final databases. At 8 threads the bank
+takes about 80 minutes to GDS, and the top about 7 minutes for the tree, 9 for
+global route, 25 for detailed route, 28 for the ECO stage and 15 for the mend
+stage (record clean_run_1).
 
 Other targets: `make model` (the Murphi models; needs the rumur package),
 `make bank-place`, `make bank-check`, `make scan-check-bank`, `make fourstate`,
 `make trace-check`, `make bench-latency` and `make bench-throughput` (the
-per-bank latency table and the throughput runs), `make top-budgets` (the
+per-bank latency table and the throughput runs), `make bench-reset-apb` (core
+resets swept across an APB transfer, failing on the frozen RTL), `make top-budgets` (the
 top's share of each bank pin's cycle, from which the bank's port budgets are
 set), `make targets` (the target scripts on the routed databases),
 `make top-power-sources` (the bump feed points for sign-off, from the top's
