@@ -92,9 +92,8 @@ test, the four-state run, the sign-off lock, design,
 bench, coverage and mutant checks at both levels, the bank's flow through
 placement, the floorplan check, the early sign-off checks of both levels, the
 top through bank placement, and the negative tests of the target scripts.
-On a clean checkout of commit 41d0820, with an empty home folder and other
-runs on the machine, it took 22 minutes (1,293 s), most of it in the mutant
-runs.
+On a clean checkout of commit 91cce5a, with an empty home folder, it took
+25 minutes (1,476 s), most of it in the mutant runs.
 
 `make signoff` builds both levels to GDS and their hand-off views from a
 clean checkout and runs the sign-off command on each, the scan shift check,
