@@ -69,6 +69,9 @@ set_load 10 [all_outputs]
 # scan_in 700 in func and 4,600 in shift, each the measured figure plus the
 # 30 ps of skew and about 35 ps for a rebuilt top. The bank's own paths to and
 # from these ports had 270 ps or more to spare against the old budgets.
+# The minimum of verdict_probe was re-derived by the rule above from the flat
+# budget table of run record clean_run_1, whose earliest arrival was 27.3 ps
+# (bank 5, shift, FF): 0 ps, so the bank pads those paths itself.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
@@ -92,7 +95,8 @@ bank_inputs {slot_port* slot_opcode* slot_shared} 30 660
 bank_inputs {slot_host* slot_region* slot_block* slot_partition*} 30 840
 
 # verdicts, credits, injection, reset
-bank_inputs {verdict_valid verdict_probe* verdict_grant} 30 580
+bank_inputs {verdict_valid verdict_grant} 30 580
+bank_inputs verdict_probe* 0 580
 bank_inputs evict_credit 0 440
 bank_inputs {inject_valid inject_double inject_bit_*} 0 550
 bank_inputs rst_n 40 560

@@ -24,7 +24,8 @@ name = "fakeram_256x128"
 # The top's share of each cycle at the bank's pins, read from four placements
 # of the top over all eight copies (runs record top_place_2, section Bank port budgets),
 # with 30 ps for the skew between the top's registers and the bank's mean
-# arrival. constraints/gfd_bank.sdc sets the same figures.
+# arrival. constraints/gfd_bank.sdc sets the same figures, and says which were
+# re-derived later from the routed top's flat budget table.
 # The first entry binds every port, and the named ones below can only lower
 # a minimum or raise a maximum, so it carries the largest minimum of any input.
 [[timing.port]]
@@ -37,13 +38,13 @@ load_ff = 10.0
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 4.6]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.03, 0.56]
+input_ns = [0.03, 0.7]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -65,8 +66,12 @@ input_ns = [0.03, 0.84]
 
 # verdicts, credits, injection, reset
 [[timing.port]]
-name = ["verdict_valid", "verdict_probe*", "verdict_grant"]
+name = ["verdict_valid", "verdict_grant"]
 input_ns = [0.03, 0.58]
+
+[[timing.port]]
+name = ["verdict_probe*"]
+input_ns = [0.0, 0.58]
 
 [[timing.port]]
 name = ["evict_credit"]
@@ -95,7 +100,7 @@ output_ns = [0.0, 0.69]
 
 [[timing.port]]
 name = ["ret_*"]
-output_ns = [0.0, 0.42]
+output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = ["error_*", "corrected_valid", "inject_done"]
