@@ -135,7 +135,7 @@ bench-negative: bench-latency
 
 # core resets swept across an APB handshake
 # The sign-off bench list is full at twelve runs, so this run stands on its
-# own. It fails on the frozen RTL and is listed in signoff/pending.
+# own, in make ci and as a step of make signoff.
 bench-reset-apb: $(STAMPS)/bench_runs.sha
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: $(call bench_command,core_reset_apb)"

@@ -33,6 +33,7 @@ signoff: signoff-build
 	for step in "gfd_bank:$(SIGNOFF) run signoff/gfd_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/gfd_bank" \
 	            "gfd_top:$(SIGNOFF) run signoff/gfd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/gfd_top" \
 	            "scan:$(MAKE) scan-check-bank scan-check-top SCAN_BANK_ODB=$(BUILD)/gfd_bank/6_final.odb SCAN_TOP_ODB=$(BUILD)/gfd_top/6_final.odb" \
+	            "reset-apb:$(MAKE) bench-reset-apb" \
 	            "fourstate:$(MAKE) fourstate" \
 	            "flat:$(MAKE) flat-timing clock-tree" \
 	            "targets:$(MAKE) targets"; do \

@@ -124,6 +124,11 @@ module gfd_config_control #(
     end
   end
 
+  // The answer (core_rdata, core_error) has no reset. The APB side samples it while its
+  // synchronized copy of core_ack is high, and that copy stays high for up to two pclk edges after
+  // a core reset clears core_ack: a reset that cleared the answer as well would let such a
+  // transfer complete with read data zero and no apb_slverr. Kept, the answer is the one that the
+  // core gave before the reset. It is written in APPLY and READ, before core_ack rises.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= SWEEP;
@@ -131,8 +136,6 @@ module gfd_config_control #(
       drain_count <= '0;
       core_ack    <= 1'b0;
       core_up     <= 1'b0;
-      core_rdata  <= '0;
-      core_error  <= 1'b0;
     end else begin
       core_up <= 1'b1;
       case (state)
