@@ -687,17 +687,22 @@ Mutant     Change                                          Why no test can see i
 The proofs were run outside the repository's checks and are not repeated by
 any target.
 
-A core reset that starts about 20 to 45 ns after ``apb_sel`` rises lets the
+A core reset that starts about 20 to 45 ns after ``apb_sel`` rises let the
 transfer complete after the reset without ``apb_slverr``, with read data of
-zero: an INFO read returns zero and a read of an unlisted address passes.
+zero: an INFO read returned zero and a read of an unlisted address passed.
 The interface specification (Resets, Core reset alone, and Registers) rules
-this out. The reset clears ``core_rdata`` and ``core_error`` while the APB
-side still holds the synchronized acknowledge. ``make bench-reset-apb``
-sweeps the reset across the handshake and fails on the frozen RTL. The fix
-belongs in the configuration controller and has not been made. An APB reset
-pulse that spans one ``pclk`` edge just after the acknowledge leaves the old
-acknowledge in the synchronizer as well, but the integration notes require
-the APB reset to stay low across two rising edges, so no run tests it.
+this out. The reset cleared ``core_rdata`` and ``core_error`` while the APB
+side still held the synchronized acknowledge. ``make bench-reset-apb``
+sweeps a 12-cycle core reset across the handshake at 41 points; it failed on
+the RTL frozen at 9de78c9 (12 errors, run record clean_run_1). The
+configuration controller now keeps its answer through a core reset (commit
+e8c0d50), so a transfer that the stale acknowledge completes carries the
+answer that the core gave before the reset, and every other one ends with
+``apb_slverr`` and zero. The run passes since, and ``make ci`` and ``make
+signoff`` run it. An APB reset pulse that spans one ``pclk`` edge just after
+the acknowledge leaves the old acknowledge in the synchronizer as well, but
+the integration notes require the APB reset to stay low across two rising
+edges, so no run tests it.
 
 Figures measured by runs are kept in the run records, each
 with the run that produced it. The figures in this plan are derived, not

@@ -19,8 +19,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 # repair limits
-# hold aims 10 ps past zero, because after a full reroute no delay cells are
-# added on the routed hold figures
+# hold aims 10 ps past zero, because this stage adds no delay cells on the
+# routed hold figures (the mend stage judges them)
 set slew_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 10
@@ -34,11 +34,14 @@ set setup_margin 10
 # parasitics were estimates (signal 11 in estimateSlewsAfterBufferRemoval)
 set skip_buffer_removal 1
 
-# the incremental route stopped twice in pin access (DRT-1231) on cells
-# beside new ones, also with those cells' nets rerouted, so every signal net
-# of the top is routed again. a trial that rerouted the clock nets too lost
-# 20 ps of hold at FF.
-set full_reroute 1
+# only the nets that the change touched are routed again. a full reroute of
+# every signal net, once used here because the incremental route had stopped
+# in pin access (DRT-1231), took func setup at SS from +5.8 to -30.7 ps on the
+# clock-gate enables (run record clean_run_1). the stage now routes the nets
+# of a pin-access stop again in a new attempt instead, and on the same routed
+# database the incremental route gave +7.8 ps of setup and +9.5 ps of hold at
+# FF, with no router violation, in one attempt (run record clean_run_2).
+set full_reroute 0
 set delay_cell_pass 0
 
 # registers on a branch of the tree

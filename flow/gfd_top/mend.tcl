@@ -18,7 +18,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 # repair limits
-# the full reroute of the ECO stage moves wires that its repair had judged by
+# the reroute of the ECO stage moves wires that its repair had judged by
 # their placement estimate. this pass judges slew and hold on the extracted
 # wiring and routes only the nets it touched. its pass of delay cells is left
 # out: in a trial the one delay cell that it added left every cell of the top
