@@ -239,7 +239,9 @@ What each reset does at the ports, when it is asserted alone:
      - Traffic runs on.
    * - APB
      - Transfers complete with ``apb_slverr`` and read data of zero, and
-       change nothing.
+       change nothing. One that the core answered before the reset reached
+       its registers may still complete, up to three ``pclk`` edges later,
+       with that answer.
      - ``apb_ready`` and ``apb_slverr`` are low and no transfer is accepted.
        A transfer in progress is applied whole or not at all, and the fabric
        ports do not stay stopped.

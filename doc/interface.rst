@@ -367,7 +367,9 @@ Core reset alone (``rst_n`` low)
   Every ``clk`` register is reset, every fabric ``ready`` and every
   ``res<p>_valid`` and ``inv_valid`` is low, and requests and results in
   flight are lost. APB transfers complete with ``apb_slverr`` and read data
-  of zero, and change nothing. When ``rst_n`` rises, an initialization sweep writes zero to every
+  of zero, and change nothing. A transfer that the core answered before the
+  reset reached its registers may still complete, up to three ``pclk``
+  edges later, with that answer. When ``rst_n`` rises, an initialization sweep writes zero to every
   grant row and every directory word in 256 cycles, with the fabric ports
   not ready and APB transfers held. The first request can be accepted in the
   cycle after the sweep ends. Every grant and every tracked block is
