@@ -677,9 +677,10 @@ Mutant     Change                                          Why no test can see i
            in every state, not only in APPLY               the decode of the held address does not change
                                                            while a request is pending. The same proof found
                                                            every output equal. With core resets between
-                                                           transfers it did not finish, and in the reset
-                                                           windows below the design itself breaks the
-                                                           interface specification
+                                                           transfers it did not finish. It was run on the
+                                                           RTL before the reset fix below (e8c0d50) and
+                                                           not since; the mutant survives the bench after
+                                                           the fix too (clean_run_2)
 109        one arbiter's round-robin pointer reset to a    which port goes first on one bank is free
            different port
 =========  ==============================================  ==================================================

@@ -30,6 +30,8 @@ top-route-2       top      e6b19e4   GDS, sign-off   +3.0       0              -
 top-route-3       top      96f4e52   GDS, sign-off   -1.5       -0.0015        +5.8    0         0      57,090 cells     top_route_3
 views-flat        both     cf7047e+  flat timing     -13.3      -0.018         -3.4    --        --     --               views_flat
 clean-1           both     b886481   GDS, sign-off   -3.7       -0.023         +5.0    0         0      57,232 cells     clean_run_1
+eco-touched       top      b886481+  mend            +7.8       0              +9.5    --        0      +686 cells       clean_run_2
+clean-2           both     cb9eba6   GDS, sign-off   -3.8       -0.004         +4.9    0         2      57,241 cells     clean_run_2
 ================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
 
 Each record is the file of its name in this folder.

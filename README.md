@@ -14,7 +14,7 @@ copies of one hardened partition, `gfd_bank` (`u_bank0` to `u_bank7`). Each
 bank serves four hosts with a 256x128 grant SRAM and five 256x64 directory
 ways.
 
-![The routed top](runs/img/clean_run_1.png)
+![The routed top](runs/img/clean_run_2.png)
 
 ## Targets
 
@@ -44,19 +44,16 @@ bank is signed off. The top is not: it misses setup by 3.7 ps.
 
 ## Status
 
-`make signoff` was run on an empty build folder (record clean_run_1). It
-gave SIGNOFF PASS for gfd_bank. For gfd_top it gave FAIL, because the pending
-list still held two rows whose checks now pass. With them removed, sign-off on
-the same build gave SIGNOFF OPEN, with setup at SS the only open check. The
-scan shift, four-state, clock-tree and target scripts pass. Flat timing fails
-on the same 3.7 ps, and the flat budget table on one pin (a shift hold at
-bank 5 2.7 ps short of its budget). Release 1.0 has not been made, since the
-top is not signed off.
+`make signoff` was run on an empty build folder (record clean_run_2, started
+at commit 924fed2, with e8c0d50 and cb9eba6 in before the stages they
+change). It gave SIGNOFF PASS for gfd_bank and SIGNOFF FAIL for gfd_top. The
+top fails two checks that passed in clean_run_1 and misses setup by 3.8 ps
+on one endpoint. Release 1.0 has not been made, since the top is not signed
+off.
 
-A core reset during an APB transfer can let the transfer complete without
-`apb_slverr` and with read data of zero, which the interface specification
-rules out. `make bench-reset-apb` shows it and fails on the frozen RTL. The
-fix has not been made. The plan's Verification section gives the details.
+The core reset fault of clean_run_1 (an APB transfer completing without
+`apb_slverr` and with read data of zero) is fixed in the configuration
+controller, and `make bench-reset-apb` passes.
 
 Closed: the interface specification, the plan, the design review table,
 the Murphi models of the messages and of one bank's pipeline, the Python
@@ -69,10 +66,13 @@ its ECO and mend stages, and the hand-off views of both levels
 
 Open, each in `signoff/pending`:
 
-- top setup -3.7 ps at SS on 11 endpoints, left by the ECO stage's full
-  reroute and not repaired by the mend stage;
-- one flat budget overrun of 2.7 ps (shift hold, bank 5);
-- the APB transfer across a core reset (`make bench-reset-apb`).
+- top setup -3.8 ps at SS on one endpoint, left by the ECO stage's repair,
+  which judges the nets it changes by their placement estimate;
+- top clock-pin slew 149.1 ps at TT on 11 pins: the ECO stage moved the core
+  reset synchronizer's clock pin to a leaf 115 um away;
+- top drc: two M7.W.3 markers on the clock trunk, whose rule doubles the M7
+  width;
+- flat timing and the flat budget table, as given in `signoff/pending`.
 
 ## RTL freeze
 
@@ -88,12 +88,13 @@ The test command, which `.ci/run` calls after installing its packages:
 
 It runs the reference model's tests, the trace check of every bench run
 against the reference model, the per-bank latency check and its negative
-test, the four-state run, the sign-off lock, design,
+test, the sweep of core resets across APB transfers, the four-state run,
+the sign-off lock, design,
 bench, coverage and mutant checks at both levels, the bank's flow through
 placement, the floorplan check, the early sign-off checks of both levels, the
 top through bank placement, and the negative tests of the target scripts.
-On a clean checkout of commit 91cce5a, with an empty home folder, it took
-25 minutes (1,476 s), most of it in the mutant runs.
+On a clean checkout of commit 252120a, with an empty home folder, it took
+26 minutes (1,584 s), most of it in the mutant runs.
 
 `make signoff` builds both levels to GDS and their hand-off views from a
 clean checkout and runs the sign-off command on each, the scan shift check,
@@ -105,15 +106,16 @@ and its views), then `make top-place top-cts top-grt top-droute top-eco
 top-mend top-final top-gds`, `make views` (both levels' GDS, LEF, Liberty,
 netlist, SPEF and SDC with a manifest, into `build/NAME/views/`), and
 `make flat-timing clock-tree` on the final databases. At 8 threads the bank
-takes about 80 minutes to GDS, and the top about 7 minutes for the tree, 9 for
-global route, 25 for detailed route, 28 for the ECO stage and 15 for the mend
-stage (record clean_run_1).
+takes about 90 minutes to GDS, and the top about 10 minutes for the tree, 15
+for global route, 26 for detailed route, 21 for the ECO stage (and about 10
+more for each attempt that stops in pin access) and 20 for the mend stage
+(record clean_run_2).
 
 Other targets: `make model` (the Murphi models; needs the rumur package),
 `make bank-place`, `make bank-check`, `make scan-check-bank`, `make fourstate`,
 `make trace-check`, `make bench-latency` and `make bench-throughput` (the
 per-bank latency table and the throughput runs), `make bench-reset-apb` (core
-resets swept across an APB transfer, failing on the frozen RTL), `make top-budgets` (the
+resets swept across an APB transfer, also run by `make ci` and `make signoff`), `make top-budgets` (the
 top's share of each bank pin's cycle, from which the bank's port budgets are
 set), `make targets` (the target scripts on the routed databases),
 `make top-power-sources` (the bump feed points for sign-off, from the top's
