@@ -18,29 +18,31 @@ ways.
 
 ## Targets
 
-Every figure comes from one `make signoff` on an empty build folder, run
-record clean_run_1 at commit b886481, unless the row names another run. The
-bank is signed off. The top is not: it misses setup by 3.7 ps.
+Rows marked clean-2 come from one `make signoff` on an empty build folder,
+run record clean_run_2 (top at commit cb9eba6); rows marked clean-1 from the
+run before it, record clean_run_1 at commit b886481. The bank is signed off.
+The top is not: it misses setup by 3.8 ps on one endpoint and fails the
+clock-pin slew and drc checks.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +10.4 ps (sign-off); top -3.7 ps on 11 of 29,130 endpoints, ten of them clock-gate enables (sign-off and flat); flat top to bank +15.2 ps, bank to top +37.1 ps | clean-1 |
-| Hold at SS and FF | met | bank +2.1 ps (shift) and +5.0 ps (func) at FF (sign-off); top +5.0 ps at FF (sign-off); flat +3.4 ps at FF | clean-1 |
+| Hold at SS and FF | met | bank +5.0 ps at FF in both modes (sign-off); top +4.9 ps at FF (sign-off) | clean-2 |
 | Latency to result or invalidation | at most 12 cycles | 10 to a result and 12 to a back-invalidation in every bank (per-bank table in the plan) | bench latency run |
 | Throughput, sustained workload | 4000 requests a kilocycle | 4000; 3217 with banks drawn at random (no target) | bench workload runs |
 | Clock insertion delay | at most 600 ps | 557.6 ps at SS, 395.5 ps at FF, flat, latest edge without derates (clock-tree script) | clean-1 |
 | Clock skew across the domain | at most 100 ps | 86.6 ps at SS, 72.3 ps at FF, flat (clock-tree script) | clean-1 |
-| Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 19.7 ps; top 19.6 ps on `clk` and 13.2 ps on `pclk` at SS (sign-off) | clean-1 |
-| Clock-pin slew | 60 ps at TT | bank 51.5 ps; top 54.7 ps (sign-off) | clean-1 |
+| Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 20.1 ps; top 44.5 ps (sign-off's port skew figure, which passes) | clean-2 |
+| Clock-pin slew | 60 ps at TT | bank 54.0 ps; top 149.1 ps on 11 pins, missed (sign-off) | clean-2 |
 | SLVT share | at most 25% of cells | bank 5.8%; top 8.5% | clean-1 |
 | Hold-buffer share | under 10% of cell area | bank 5.76%; top 1.91% | clean-1 |
 | Partition utilization | 54% | 53.8% placed, 56.5% final | clean-1 |
-| Outline | bank at most 17,100 um2, top at most 183,400 um2 | bank 17,052 um2; top 180,527 um2 | clean-1 |
+| Outline | bank at most 17,100 um2, top at most 183,400 um2 | bank 17,052 um2; top 180,527 um2 (sign-off) | clean-2 |
 | Channels between partitions | at most 12 um | 8.7 um | clean-1 |
 | Layers | bank M1-M6, top M7, M8-M9 power | bank routed on M2-M6; top on M2-M7, grid M5-M9 | clean-1 |
-| IR drop | 3% a rail (1% bank, 2% top) | bank 0.30%; top VDD 1.56%, VSS 1.22% (sign-off); sum 1.86% | clean-1 |
-| Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis), 27,271 at final | clean-1 |
-| Top size | about 17,000 cells (estimate) | 47,994 cells in synthesis, to which the plan is corrected (the stores are listed there); 57,232 at final | clean-1 |
+| IR drop | 3% a rail (1% bank, 2% top) | bank 0.30%; top 1.56% on the worse rail (sign-off); sum 1.86% | clean-2 |
+| Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis), 27,261 at final | clean-2 |
+| Top size | about 17,000 cells (estimate) | 48,201 cells in synthesis (47,994 before the reset fix), to which the plan is corrected (the stores are listed there); 57,241 at final | clean-2 |
 
 ## Status
 
