@@ -39,6 +39,36 @@ The bank's figures are those of the run's own sign-off of the bank. A
 sign-off of the same bank build run beside the top's flow (``--out
 build/signoff/gfd_bank.pre``) gave the same verdict and figures.
 
+The project's own checks: scan shift passes (20 chains at the top, in 645 s;
+both bank chains), the four-state run passes, and every target script
+passes (bank utilization 53.80%, SLVT 5.60% and 7.89%, hold buffers 5.74%
+and 1.93% of cell area, widest channel 8.73 um, latency 12 cycles to every
+bank). The clock-tree script passes: 554.3 ps of insertion and 95.2 ps of
+skew at SS, 391.6 and 73.9 ps at FF (clean_run_1: 557.6 and 86.6 ps at SS).
+The run's flat step stops before the clock-tree script when flat timing
+fails, so the clock-tree script and then the target scripts were started by
+hand beside the run's flat timing, on the same build; the run's own targets
+step ran after them and passed. The run's last line::
+
+    signoff: gfd_bank=pass gfd_top=FAIL scan=pass fourstate=pass flat=FAIL targets=pass
+
+It took 342.6 minutes. Flat timing in func at SS::
+
+    setup_inside_top    wns -3.8 ps  (u_inv_arbiter.held_data[95], as sign-off)
+    setup_top_to_bank   wns +76.0 ps (clean_run_1: +15.2)
+    setup_bank_to_top   wns +111.0 ps
+    setup_inside_bank   wns +15.7 ps
+    hold at SS +21.3 ps; hold in func at FF +3.8 ps
+
+Flat timing fails on that one endpoint only: func at FF, shift at SS and
+shift at FF pass (shift setup +414.4 ps at SS, hold +3.8 ps at FF). The
+budget table has one overrun, where clean_run_1's at verdict_probe is gone::
+
+    overrun shift hold u_bank2/evict_credit -0.5 ps against 0.0 ps (0.5 ps over)
+
+The earliest arrival at that pin in shift comes 0.5 ps before the bank's
+reference register's clock; its cause is not traced.
+
 Stage times
 -----------
 

@@ -26,19 +26,19 @@ clock-pin slew and drc checks.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +10.4 ps (sign-off); top -3.7 ps on 11 of 29,130 endpoints, ten of them clock-gate enables (sign-off and flat); flat top to bank +15.2 ps, bank to top +37.1 ps | clean-1 |
-| Hold at SS and FF | met | bank +5.0 ps at FF in both modes (sign-off); top +4.9 ps at FF (sign-off) | clean-2 |
+| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +10.6 ps (sign-off); top -3.8 ps on 1 of 29,096 endpoints (sign-off, and flat in func); flat top to bank +76.0 ps, bank to top +111.0 ps, inside the banks +15.7 ps | clean-2 |
+| Hold at SS and FF | met | bank +5.0 ps at FF in both modes (sign-off); top +4.9 ps at FF (sign-off); flat +3.8 ps at FF in func | clean-2 |
 | Latency to result or invalidation | at most 12 cycles | 10 to a result and 12 to a back-invalidation in every bank (per-bank table in the plan) | bench latency run |
 | Throughput, sustained workload | 4000 requests a kilocycle | 4000; 3217 with banks drawn at random (no target) | bench workload runs |
-| Clock insertion delay | at most 600 ps | 557.6 ps at SS, 395.5 ps at FF, flat, latest edge without derates (clock-tree script) | clean-1 |
-| Clock skew across the domain | at most 100 ps | 86.6 ps at SS, 72.3 ps at FF, flat (clock-tree script) | clean-1 |
+| Clock insertion delay | at most 600 ps | 554.3 ps at SS, 391.6 ps at FF, flat, latest edge without derates (clock-tree script) | clean-2 |
+| Clock skew across the domain | at most 100 ps | 95.2 ps at SS, 73.9 ps at FF, flat (clock-tree script) | clean-2 |
 | Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 20.1 ps; top 44.5 ps (sign-off's port skew figure, which passes) | clean-2 |
 | Clock-pin slew | 60 ps at TT | bank 54.0 ps; top 149.1 ps on 11 pins, missed (sign-off) | clean-2 |
-| SLVT share | at most 25% of cells | bank 5.8%; top 8.5% | clean-1 |
-| Hold-buffer share | under 10% of cell area | bank 5.76%; top 1.91% | clean-1 |
-| Partition utilization | 54% | 53.8% placed, 56.5% final | clean-1 |
+| SLVT share | at most 25% of cells | bank 5.6%; top 7.9% | clean-2 |
+| Hold-buffer share | under 10% of cell area | bank 5.74%; top 1.93% | clean-2 |
+| Partition utilization | 54% | 53.8% placed, 56.5% final | clean-2 |
 | Outline | bank at most 17,100 um2, top at most 183,400 um2 | bank 17,052 um2; top 180,527 um2 (sign-off) | clean-2 |
-| Channels between partitions | at most 12 um | 8.7 um | clean-1 |
+| Channels between partitions | at most 12 um | 8.7 um | clean-2 |
 | Layers | bank M1-M6, top M7, M8-M9 power | bank routed on M2-M6; top on M2-M7, grid M5-M9 | clean-1 |
 | IR drop | 3% a rail (1% bank, 2% top) | bank 0.30%; top 1.56% on the worse rail (sign-off); sum 1.86% | clean-2 |
 | Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis), 27,261 at final | clean-2 |
@@ -50,8 +50,10 @@ clock-pin slew and drc checks.
 at commit 924fed2, with e8c0d50 and cb9eba6 in before the stages they
 change). It gave SIGNOFF PASS for gfd_bank and SIGNOFF FAIL for gfd_top. The
 top fails two checks that passed in clean_run_1 and misses setup by 3.8 ps
-on one endpoint. Release 1.0 has not been made, since the top is not signed
-off.
+on one endpoint. The scan shift, four-state, clock-tree and target scripts
+pass. Flat timing fails on the same 3.8 ps, and the flat budget table on one
+pin (a shift hold at bank 2, 0.5 ps short of its 0 ps budget). Release 1.0
+has not been made, since the top is not signed off.
 
 The core reset fault of clean_run_1 (an APB transfer completing without
 `apb_slverr` and with read data of zero) is fixed in the configuration
