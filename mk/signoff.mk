@@ -17,31 +17,21 @@ signoff-function-top:
 # full sign-off of every level from a clean checkout
 # Every level is built to GDS and its hand-off views first. The command and
 # the project's own checks then all run, whatever fails, and the last line
-# gives the verdict of each.
+# gives the verdict of each. The bank's sign-off run goes on beside the top's
+# flow, and the top's beside the project's own checks (scripts/signoff_all.sh).
 # SIGNOFF_ARGS=--record records the figures.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT  := $(BUILD)/signoff
 
-.PHONY: signoff signoff-build signoff-levels
+.PHONY: signoff signoff-build
 
 signoff-build: bank-final bank-gds
 	$(MAKE) top-gds top-power-check
 	$(MAKE) views
 
-signoff: signoff-build
-	@status=0; summary=""; \
-	for step in "gfd_bank:$(SIGNOFF) run signoff/gfd_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/gfd_bank" \
-	            "gfd_top:$(SIGNOFF) run signoff/gfd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/gfd_top" \
-	            "scan:$(MAKE) scan-check-bank scan-check-top SCAN_BANK_ODB=$(BUILD)/gfd_bank/6_final.odb SCAN_TOP_ODB=$(BUILD)/gfd_top/6_final.odb" \
-	            "reset-apb:$(MAKE) bench-reset-apb" \
-	            "fourstate:$(MAKE) fourstate" \
-	            "flat:$(MAKE) flat-timing clock-tree" \
-	            "targets:$(MAKE) targets"; do \
-	  name=$${step%%:*}; command=$${step#*:}; \
-	  echo "signoff: $$name"; \
-	  if $$command; then summary="$$summary $$name=pass"; else summary="$$summary $$name=FAIL"; status=1; fi; \
-	done; \
-	echo "signoff:$$summary"; exit $$status
+signoff:
+	@BUILD="$(BUILD)" MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" SIGNOFF_JOBS="$(SIGNOFF_JOBS)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
+	  SIGNOFF_OUT="$(SIGNOFF_OUT)" scripts/signoff_all.sh
 
 # drop maps of the top's rails from its sign-off run
 # The system's Python has the NumPy and Pillow that the script needs.

@@ -234,8 +234,11 @@ foreach iterm $sinks {
   $iterm connect [lindex $top_nets [nearest_column [center_x [[$iterm getInst] getBBox]]]]
 }
 
-# trunk wires at double width and spacing on M6 and M7
-create_ndr -name clock_trunk -spacing {M6:M7 0.064} -width {M6:M7 0.064}
+# trunk wires at three times the minimum width and twice the spacing on M6
+# and M7. the deck forbids a width that is an even multiple of the minimum
+# (M6.W.3, M7.W.3): twice the width left two markers of M7.W.3 where the
+# trunk crosses the spine's middle line (run record clean_run_2).
+create_ndr -name clock_trunk -spacing {M6:M7 0.064} -width {M6:M7 0.096}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -28,7 +28,10 @@ set hold_buffer_percent 10
 set route_drc_iterations 64
 set misses_stop 0
 set eco_name eco
-set setup_margin 10
+# setup aims 20 ps past zero: the repair times what it changes by the
+# placement estimate, and a 10 ps aim ended 3.8 ps short on the extracted
+# wiring after the reroute (run record clean_run_2)
+set setup_margin 20
 
 # buffer removal is left out, since at the top it crashed on nets whose
 # parasitics were estimates (signal 11 in estimateSlewsAfterBufferRemoval)
@@ -49,7 +52,13 @@ set delay_cell_pass 0
 # other loads are buffers of the next level, so they are clocked a stage
 # ahead of the rest (one register 40 ps before any other top register after
 # global route, which set the domain's skew). each is moved to the nearest
-# leaf below its branch.
+# leaf of its column's tree, which the builder balanced as one, but only
+# within leaf_reach of the register. a register with no leaf that near stays
+# on its branch: the stage's earlier choice, the nearest leaf below the
+# branch found one level at a time, took the core reset synchronizer's first
+# stage at the south edge to a leaf 115 um away, and that leaf's wire broke
+# the clock-pin slew limit at 11 pins (run record clean_run_2).
+set leaf_reach 40.0
 proc clock_loads {inst} {
   set registers {}
   set buffers {}
@@ -68,8 +77,46 @@ proc clock_loads {inst} {
   return [list $registers $buffers]
 }
 
+# the column root above inst (cts.tcl names them clock_registers_N), or the
+# highest clock buffer above it where there is none (pclk)
+proc tree_root {inst} {
+  while {1} {
+    if {[string match clock_registers_* [$inst getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      return $inst
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $inst
+    }
+    set inst $driver
+  }
+}
+
+# every leaf below inst: the buffers that drive registers and no other buffer
+proc tree_leaves {inst} {
+  lassign [clock_loads $inst] registers buffers
+  if {[llength $buffers] == 0} {
+    return [expr {[llength $registers] > 0 ? [list $inst] : {}}]
+  }
+  set leaves {}
+  foreach buffer $buffers {
+    lappend leaves {*}[tree_leaves $buffer]
+  }
+  return $leaves
+}
+
 proc nearest {insts x y} {
   set best {}
+  set best_distance {}
   foreach inst $insts {
     lassign [$inst getLocation] ix iy
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
@@ -78,10 +125,12 @@ proc nearest {insts x y} {
       set best_distance $distance
     }
   }
-  return $best
+  return [list $best $best_distance]
 }
 
 set moved 0
+set kept 0
+set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
     continue
@@ -91,14 +140,19 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [clock_loads $inst] registers buffers
-  if {[llength $buffers] == 0} {
+  if {[llength $buffers] == 0 || [llength $registers] == 0} {
     continue
   }
+  set leaves [tree_leaves [tree_root $inst]]
   foreach iterm $registers {
     lassign [[$iterm getInst] getLocation] x y
-    set leaf [nearest $buffers $x $y]
-    while {[llength [lindex [clock_loads $leaf] 1]] > 0} {
-      set leaf [nearest [lindex [clock_loads $leaf] 1] $x $y]
+    lassign [nearest $leaves $x $y] leaf distance
+    set distance_um [expr {$distance / double($dbu)}]
+    if {$leaf eq {} || $distance_um > $leaf_reach} {
+      puts [format "clock pin of %s stays on %s: nearest leaf %.1f um away" \
+        [[$iterm getInst] getName] [$inst getName] $distance_um]
+      incr kept
+      continue
     }
     # both nets lose their wires, so that the route below joins the pin to
     # its new net and leaves no stub on the old one
@@ -110,10 +164,12 @@ foreach inst [$block getInsts] {
     }
     $iterm disconnect
     $iterm connect $leaf_net
-    puts "clock pin of [[$iterm getInst] getName] moved from [$inst getName] to [$leaf getName]"
+    puts [format "clock pin of %s moved from %s to %s, %.1f um away" \
+      [[$iterm getInst] getName] [$inst getName] [$leaf getName] $distance_um]
     incr moved
   }
 }
+puts "registers left on tree branches: $kept"
 puts "registers moved from tree branches to leaves: $moved"
 
 source $::env(FLOW_DIR)/common/eco.tcl

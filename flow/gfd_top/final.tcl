@@ -99,8 +99,8 @@ foreach net {VDD VSS} {
 # nets named as an instance
 # SPEF writes a net's inner nodes as net:index, and a reader takes such a
 # node for a pin of the instance of the same name, so the net stays without
-# parasitics (the channel waypoints of the placement stage, 26 drivers). Each
-# such net takes a suffix.
+# parasitics (the channel waypoints of the placement stage, 26 drivers, which
+# the placement stage now names apart). Each such net takes a suffix.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]

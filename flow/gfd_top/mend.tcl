@@ -31,7 +31,10 @@ set hold_buffer_percent 2
 set route_drc_iterations 64
 set misses_stop 0
 set eco_name mend
-set setup_margin 0
+# setup aims 15 ps past zero, since this resizer too times the nets it
+# examines by their estimate: it read +10.5 ps at an endpoint that sign-off
+# then failed by 3.8 ps (run record clean_run_2)
+set setup_margin 15
 set skip_buffer_removal 1
 set full_reroute 0
 set delay_cell_pass 0

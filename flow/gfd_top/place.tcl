@@ -83,7 +83,10 @@ foreach bterm [$block getBTerms] {
   set inst [odb::dbInst_create $block $waypoint_master channel_waypoint_$waypoints]
   $inst setLocation [expr {$x - [$waypoint_master getWidth] / 2}] $waypoint_y
   $inst setPlacementStatus PLACED
-  set outer [odb::dbNet_create $block channel_waypoint_$waypoints]
+  # the net's name differs from its buffer's: SPEF writes a net's inner nodes
+  # as net:index, and a reader takes such a node for a pin of the instance of
+  # the same name, so the net would be timed without its wire
+  set outer [odb::dbNet_create $block channel_waypoint_${waypoints}_net]
   if {$input} {
     foreach iterm $far {
       $iterm disconnect
