@@ -102,8 +102,12 @@ On a clean checkout of commit 252120a, with an empty home folder, it took
 
 `make signoff` builds both levels to GDS and their hand-off views from a
 clean checkout and runs the sign-off command on each, the scan shift check,
-the four-state run, flat timing, the clock insertion and skew check and the
-target scripts. Its recipe runs commands even under `make -n`, so it must not
+the core reset sweep across APB transfers, the four-state run, flat timing,
+the clock insertion and skew check and the target scripts. The bank's
+sign-off run goes on beside the top's flow, and the top's beside the
+project's own checks (`scripts/signoff_all.sh`); each run's log lies beside
+its folder under `build/signoff/`, and the last line gives every step's
+verdict. Its recipe runs commands even under `make -n`, so it must not
 be used for a dry run. The stages can also be run one by one:
 `make bank-final bank-gds bank-views` (the bank to GDS through its ECO stage,
 and its views), then `make top-place top-cts top-grt top-droute top-eco
