@@ -1,13 +1,5 @@
 #!/bin/bash
-# full sign-off of both levels, called by 'make signoff'
-#
-# The bank is built to GDS first, and its sign-off run then goes on beside
-# the top's flow, which does not read it. Once the top is at GDS with its
-# views, the top's sign-off run goes on beside the project's own checks.
-# Every step runs whatever an earlier one gave, except that a level that
-# failed to build is not signed off, and the last line gives the verdict of
-# each step.
-#
+# full sign-off of both levels, for 'make signoff'
 # environment: BUILD, MAKE, SIGNOFF, SIGNOFF_JOBS, SIGNOFF_ARGS, SIGNOFF_OUT
 set -u
 mkdir -p "$SIGNOFF_OUT"
@@ -28,10 +20,15 @@ start_signoff() {
 }
 
 # waits for a background run: name, process id
+# an OPEN verdict exits 0 but is not signed off
 finish_signoff() {
-  if wait "$2"; then result=pass; else result=FAIL; fi
+  wait "$2"
   tail -n 5 "$SIGNOFF_OUT/$1.log"
-  note "$1" "$result"
+  case "$(grep -o '^SIGNOFF [A-Z]*' "$SIGNOFF_OUT/$1.log" | tail -n 1)" in
+    "SIGNOFF PASS") note "$1" pass ;;
+    "SIGNOFF OPEN") note "$1" open ;;
+    *) note "$1" FAIL ;;
+  esac
 }
 
 step() {
@@ -41,6 +38,8 @@ step() {
   if "$@"; then note "$name" pass; else note "$name" FAIL; fi
 }
 
+# the bank's run goes on beside the top's flow, which does not read it, and
+# the top's beside its views and the own checks
 bank_pid=""
 echo "signoff: build gfd_bank"
 if $MAKE bank-final bank-gds; then
@@ -51,13 +50,15 @@ else
 fi
 
 top_pid=""
-echo "signoff: build gfd_top and the views"
-if $MAKE top-gds top-power-check && $MAKE views; then
+echo "signoff: build gfd_top"
+if $MAKE top-gds top-power-check bank-views; then
   start_signoff gfd_top
   top_pid=$!
 else
   note build_gfd_top FAIL
 fi
+
+step views $MAKE views
 
 step scan $MAKE scan-check-bank scan-check-top SCAN_BANK_ODB="$BUILD/gfd_bank/6_final.odb" \
   SCAN_TOP_ODB="$BUILD/gfd_top/6_final.odb"
