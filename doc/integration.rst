@@ -253,6 +253,13 @@ What each reset does at the ports, when it is asserted alone:
        the core once the core has withdrawn its acknowledge of the dropped
        transfer.
 
+An APB reset alone is handled as the table says only while ``clk`` runs above
+about 850 MHz with ``pclk`` at 100 MHz. A grant-table read that the reset
+drops is still answered by the core six cycles after it started, and with a
+slower ``clk`` that answer can reach the APB side after the reset and
+complete the next transfer with the dropped read's data
+(``make bench-reset-apb-alone`` with ``TRACE_PERIOD=1.25`` shows it).
+
 A core reset forgets every grant and every tracked block, so the hosts must
 drop their copies before it. The section Resets of the interface
 specification gives the full rules.

@@ -667,26 +667,46 @@ appear.
 =========  ==============================================  ==================================================
 Mutant     Change                                          Why no test can see it
 =========  ==============================================  ==================================================
-23         one bit of ``core_rdata`` set while a grant     ``apb_rdata`` is defined only in a read transfer.
-           table write is applied                          A bounded proof of the APB interface and the
-                                                           configuration controller (abc pdr, no core reset,
-                                                           APB resets over at least two ``pclk`` edges) found
-                                                           ``apb_rdata`` equal at every completed read and
-                                                           every other output equal in every cycle
+23         one bit of ``core_rdata`` set while a grant     ``apb_rdata`` is defined only in a read transfer
+           table write is applied
 96         ``core_error`` loaded from the address decode   the flag is taken only with the acknowledge, and
            in every state, not only in APPLY               the decode of the held address does not change
-                                                           while a request is pending. The same proof found
-                                                           every output equal. With core resets between
-                                                           transfers it did not finish. It was run on the
-                                                           RTL before the reset fix below (e8c0d50) and
-                                                           not since; the mutant survives the bench after
-                                                           the fix too (clean_run_2)
+                                                           while a request is pending
 109        one arbiter's round-robin pointer reset to a    which port goes first on one bank is free
            different port
 =========  ==============================================  ==================================================
 
-The proofs were run outside the repository's checks and are not repeated by
-any target.
+``make mutant-proofs`` proves mutants 23 and 96 equal to the RTL at the ports
+of the APB interface and the configuration controller, with abc pdr on a
+miter of both copies (``formal/``). ``apb_rdata`` is compared at every
+completed read and every other output in every cycle. Each mutant is proved
+twice, once with no reset after power-up and once with core resets at any
+point, transfers included; all four proofs pass (2 to 4 minutes each at
+most). The master is held to the AMBA 3 APB protocol, every reset lasts at
+least two edges of its own clock, and the initialization sweep is cut to a
+free length. ``make mutant-proofs-negative`` runs the same miter on a patch
+that inverts ``core_error`` in APPLY and passes only because both of its
+proofs find a counterexample.
+
+The same miter with APB resets alone allowed during a transfer
+(``make mutant-proofs FORMAL_TASKS="apb_resets both_resets"``) fails for both
+mutants, because the proof leaves the grant table's read latency free. An APB
+reset during a grant-table read leaves the controller in its read state,
+which ignores the withdrawn request. If the read data returns late enough,
+the acknowledge that follows reaches the APB side just after the reset ends,
+and the next transfer completes on it with the dropped read's answer. In the
+design the read takes six ``clk`` cycles, so at 1.0 GHz the acknowledge ends
+before the next ``pclk`` edge. ``make bench-reset-apb-alone`` sweeps an APB
+reset alone across 109 transfers (grant-table reads placed at every cycle of
+the reset's withdrawal, INFO reads, grant writes and reads of an unlisted
+address). It passes with ``clk`` at 1.0 GHz, and 12 of its steps withdraw a
+read in flight. With ``clk`` at 800 MHz (``TRACE_PERIOD=1.25``) it fails
+twice as the proof describes: an INFO read returns a grant word, and a read
+of an unlisted address completes without ``apb_slverr``. It fails at
+1.2 ns and passes at 1.15 ns. The RTL therefore meets the interface
+specification (Resets) at the specified clocks only, with ``clk`` above about
+850 MHz against ``pclk`` at 100 MHz, and the integration notes state that
+limit. The RTL is not changed.
 
 A core reset that starts about 20 to 45 ns after ``apb_sel`` rises let the
 transfer complete after the reset without ``apb_slverr``, with read data of

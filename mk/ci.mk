@@ -6,7 +6,7 @@
 ci:
 	$(MAKE) ci-checks VIEW_STAGE=place
 
-ci-checks: model-test trace-check bench-latency bench-negative bench-reset-apb fourstate signoff-function bank-place bank-check early-bank bank-views early-top \
+ci-checks: model-test trace-check bench-latency bench-negative bench-reset-apb bench-reset-apb-alone fourstate signoff-function bank-place bank-check early-bank bank-views early-top \
     top-banks targets-negative
 	@echo "ci: all checks passed"
 

@@ -79,11 +79,12 @@ BENCH_ARGS_workload              := +test=workload
 BENCH_ARGS_workload_random_banks := +test=workload +banks=random
 BENCH_ARGS_random                := +test=random
 BENCH_ARGS_core_reset_apb        := +test=core_reset_apb
+BENCH_ARGS_apb_reset_sweep       := +test=apb_reset_sweep
 BENCH_THROUGHPUT := workload workload_random_banks random
 
 bench_command = $(TRACE_TOP) $(BENCH_ARGS_$(1)) +verilator+seed+$(BENCH_SEED) +period_ns=$(TRACE_PERIOD)
 
-.PHONY: bench-latency bench-throughput bench-negative bench-reset-apb
+.PHONY: bench-latency bench-throughput bench-negative bench-reset-apb bench-reset-apb-alone
 .PRECIOUS: $(BENCH_DIR)/%.log
 
 $(STAMPS)/bench_runs.sha: $(TRACE_BENCH) FORCE
@@ -143,5 +144,16 @@ bench-reset-apb: $(STAMPS)/bench_runs.sha
 	  > $(BENCH_DIR)/core_reset_apb.log 2>&1; \
 	verdict=$$(grep '^BENCH ' $(BENCH_DIR)/core_reset_apb.log | tail -n 1); \
 	grep -m 5 '^ERROR' $(BENCH_DIR)/core_reset_apb.log; \
+	echo "$${verdict:-no BENCH line}"; \
+	[ "$$verdict" = "BENCH PASS" ]
+
+# APB resets alone swept across grant-table reads
+bench-reset-apb-alone: $(STAMPS)/bench_runs.sha
+	@mkdir -p $(BENCH_DIR)
+	@echo "bench: $(call bench_command,apb_reset_sweep)"
+	@$(TRACE_BENCH) $(BENCH_ARGS_apb_reset_sweep) +verilator+seed+$(BENCH_SEED) +period_ns=$(TRACE_PERIOD) \
+	  > $(BENCH_DIR)/apb_reset_sweep.log 2>&1; \
+	verdict=$$(grep '^BENCH ' $(BENCH_DIR)/apb_reset_sweep.log | tail -n 1); \
+	grep -m 5 '^ERROR' $(BENCH_DIR)/apb_reset_sweep.log; \
 	echo "$${verdict:-no BENCH line}"; \
 	[ "$$verdict" = "BENCH PASS" ]

@@ -92,7 +92,7 @@ The test command, which `.ci/run` calls after installing its packages:
 
 It runs the reference model's tests, the trace check of every bench run
 against the reference model, the per-bank latency check and its negative
-test, the sweep of core resets across APB transfers, the four-state run,
+test, the sweeps of core resets and of APB resets across APB transfers, the four-state run,
 the sign-off lock, design,
 bench, coverage and mutant checks at both levels, the bank's flow through
 placement, the floorplan check, the early sign-off checks of both levels, the
@@ -123,7 +123,7 @@ Other targets: `make model` (the Murphi models; needs the rumur package),
 `make bank-place`, `make bank-check`, `make scan-check-bank`, `make fourstate`,
 `make trace-check`, `make bench-latency` and `make bench-throughput` (the
 per-bank latency table and the throughput runs), `make bench-reset-apb` (core
-resets swept across an APB transfer, also run by `make ci` and `make signoff`), `make top-budgets` (the
+resets swept across an APB transfer, also run by `make ci` and `make signoff`), `make bench-reset-apb-alone` (APB resets alone swept across grant-table reads and other transfers, also run by `make ci`), `make mutant-proofs` and `make mutant-proofs-negative` (equivalence proofs of the top's surviving mutants 23 and 96, and a patch that they must catch), `make top-budgets` (the
 top's share of each bank pin's cycle, from which the bank's port budgets are
 set), `make targets` (the target scripts on the routed databases),
 `make top-power-sources` (the bump feed points for sign-off, from the top's
@@ -131,7 +131,7 @@ power grid) and `make top-drop-maps` (pictures of the top's rail drops from
 its sign-off run).
 
 The project needs these tools on the machine: `signoff` (the sign-off
-command), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog,
+command), OpenROAD, Yosys with read_slang, SymbiYosys for `make mutant-proofs`, Verilator, Icarus Verilog,
 KLayout, the ASAP7 platform at `$FLOW_HOME/platforms/asap7`, Python 3 with
 pytest, the system's Python 3 with NumPy and Pillow for the drop maps, and
 rumur for `make model`.
