@@ -681,8 +681,8 @@ of the APB interface and the configuration controller, with abc pdr on a
 miter of both copies (``formal/``). ``apb_rdata`` is compared at every
 completed read and every other output in every cycle. Each mutant is proved
 twice, once with no reset after power-up and once with core resets at any
-point, transfers included; all four proofs pass (2 to 4 minutes each at
-most). The master is held to the AMBA 3 APB protocol, every reset lasts at
+point, transfers included. All four proofs pass, in 11 to 60 s each and
+2 minutes 18 s in all on one thread. The master is held to the AMBA 3 APB protocol, every reset lasts at
 least two edges of its own clock, and the initialization sweep is cut to a
 free length. ``make mutant-proofs-negative`` runs the same miter on a patch
 that inverts ``core_error`` in APPLY and passes only because both of its
