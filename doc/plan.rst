@@ -699,8 +699,10 @@ design the read takes six ``clk`` cycles, so at 1.0 GHz the acknowledge ends
 before the next ``pclk`` edge. ``make bench-reset-apb-alone`` sweeps an APB
 reset alone across 109 transfers (grant-table reads placed at every cycle of
 the reset's withdrawal, INFO reads, grant writes and reads of an unlisted
-address). It passes with ``clk`` at 1.0 GHz, and 12 of its steps withdraw a
-read in flight. With ``clk`` at 800 MHz (``TRACE_PERIOD=1.25``) it fails
+address). It passes with ``clk`` at 1.0 GHz. A monitor of the controller's
+state counted 12 steps that withdrew a read in flight. The monitor is not
+kept, since sign-off allows the bench only the design's ports, so the sweep
+itself cannot tell whether a later change moves the read out of its window. With ``clk`` at 800 MHz (``TRACE_PERIOD=1.25``) it fails
 twice as the proof describes: an INFO read returns a grant word, and a read
 of an unlisted address completes without ``apb_slverr``. It fails at
 1.2 ns and passes at 1.15 ns. The RTL therefore meets the interface

@@ -1720,34 +1720,6 @@ module gfd_tb;
     finish_run();
   endtask
 
-  // The controller's state when the core first sees the request withdrawn by an APB reset. READ
-  // (4) waits for the grant table's read data, and IDLE is 1.
-  localparam int CONFIG_IDLE = 1;
-  localparam int CONFIG_READ = 4;
-  string config_state_names[6] = '{"SWEEP", "IDLE", "DRAIN", "APPLY", "READ", "ACK"};
-  bit withdrawal_watch = 0;
-  int withdrawal_state = -1;
-  realtime withdrawal_time = 0;
-  realtime read_entered = 0;
-  realtime read_left = 0;
-  int config_state_before = 0;
-
-  // Sampled between clk edges, where no register changes. A change is dated at the rising edge
-  // before, and the withdrawal at the rising edge after, where the controller acts on it.
-  always @(negedge clk) begin
-    int state_now = int'(dut.u_config.state);
-    if (state_now == CONFIG_READ && config_state_before != CONFIG_READ)
-      read_entered = $realtime - period / 2;
-    if (state_now != CONFIG_READ && config_state_before == CONFIG_READ)
-      read_left = $realtime - period / 2;
-    config_state_before = state_now;
-    if (withdrawal_watch && !dut.u_config.request_sync && state_now != CONFIG_IDLE) begin
-      withdrawal_state = state_now;
-      withdrawal_time = $realtime + period / 2;
-      withdrawal_watch = 0;
-    end
-  end
-
   function automatic void judge_completed(gfd_apb_op op, string what);
     bit [31:0] expected = sb.model.read_register(op.address);
     if (sb.model.register_kind(op.address) == 0) begin
@@ -1762,8 +1734,6 @@ module gfd_tb;
   endfunction
 
   int sweep_steps = 0;
-  int sweep_in_flight = 0;
-  int sweep_states[6] = '{default: 0};
 
   // One step of the sweep. Result port 0 is held until its credits are used, so that the core's
   // drain waits on port 0 and the transfer enters the core when the port is released. The APB
@@ -1773,7 +1743,6 @@ module gfd_tb;
     mix_t m = default_mix();
     bit [15:0] next_address = (sweep_steps % 2) ? REG_INFO : 16'h0040;
     bit [31:0] old_value = sb.model.read_register(op.address);
-    realtime start;
     realtime rise;
     longint accepted_before;
     string what;
@@ -1795,10 +1764,6 @@ module gfd_tb;
     sb.apb_queue.push_back(op);
     while (!apb_sel)
       @(apb_sel);
-    start = $realtime;
-    withdrawal_state = -1;
-    read_entered = 0;
-    read_left = 0;
     fork
       begin
         #(release_delay);
@@ -1806,7 +1771,6 @@ module gfd_tb;
       end
       begin
         #(reset_delay);
-        withdrawal_watch = 1;
         apb_reset_assert();
         next = apb_post(0, next_address);
         next.record_only = 1;
@@ -1816,21 +1780,11 @@ module gfd_tb;
       end
     join
 
-    // the withdrawal reaches the core before the next transfer's request is raised
-    for (int edge_count = 0; edge_count < 1000 && dut.request; edge_count++)
-      @(posedge pclk);
-    for (int edge_count = 0; edge_count < 1000 && !dut.request && !next.done; edge_count++)
-      @(posedge pclk);
-    withdrawal_watch = 0;
     apb_wait(op);
     apb_wait(next);
 
     what = $sformatf("APB reset %0.1f ns after apb_sel rose, result port 0 released at %0.1f ns, %s of %04h",
                      reset_delay / 1ns, release_delay / 1ns, transfer_kind(op), op.address);
-    if (withdrawal_state >= 0)
-      sweep_states[withdrawal_state]++;
-    if (withdrawal_state == CONFIG_READ)
-      sweep_in_flight++;
     if (op.done && !op.dropped)
       judge_completed(op, {what, ", swept transfer"});
     if (next.dropped || !next.done)
@@ -1839,10 +1793,8 @@ module gfd_tb;
       judge_completed(next, $sformatf("%s, next %s of %04h", what, transfer_kind(next), next.address));
     if (next.start_time > rise + PCLK_PERIOD)
       fail({what, ": the next transfer was not presented in the first pclk cycle after presetn rose"});
-    note($sformatf("%s: %s, core %s at %0.1f ns, swept %s slverr %0d rdata %08h, next %04h slverr %0d rdata %08h",
-                   what, read_entered > start ? $sformatf("table read from %0.1f to %0.1f ns", (read_entered - start) / 1ns, (read_left - start) / 1ns) : "no table read",
-                   withdrawal_state < 0 ? "idle" : config_state_names[withdrawal_state], withdrawal_state < 0 ? 0.0 : (withdrawal_time - start) / 1ns,
-                   op.dropped ? "dropped" : "completed", op.slverr, op.rdata, next.address, next.slverr, next.rdata));
+    note($sformatf("%s: swept %s slverr %0d rdata %08h, next %04h slverr %0d rdata %08h",
+                   what, op.dropped ? "dropped" : "completed", op.slverr, op.rdata, next.address, next.slverr, next.rdata));
 
     // a dropped write is applied whole or not at all
     if (op.write) begin
@@ -1873,7 +1825,6 @@ module gfd_tb;
   endfunction
 
   task automatic test_apb_reset_sweep();
-    int in_flight_minimum = 10;
     bring_up();
 
     // A reset that falls 2.5 ns after apb_sel rises spans two pclk edges, and one at 7.5 ns spans
@@ -1894,11 +1845,7 @@ module gfd_tb;
       apb_reset_step(new_transfer(0, 16'h0040), (40 - 3 * step) * 1ns, 2.5ns);
     end
 
-    note($sformatf("core state when the APB reset's withdrawal reached it, over %0d steps: IDLE %0d, DRAIN %0d, APPLY %0d, READ %0d, ACK %0d",
-                   sweep_steps, sweep_steps - sweep_states[2] - sweep_states[3] - sweep_states[4] - sweep_states[5],
-                   sweep_states[2], sweep_states[3], sweep_states[4], sweep_states[5]));
-    if (sweep_in_flight < in_flight_minimum)
-      fail($sformatf("only %0d APB resets withdrew a grant-table read in flight, fewer than %0d", sweep_in_flight, in_flight_minimum));
+    note($sformatf("%0d steps", sweep_steps));
     finish_run();
   endtask
 
