@@ -1,0 +1,89 @@
+Both levels from a clean build folder, third run
+================================================
+
+``make signoff TOP_THREADS=8 SIGNOFF_ARGS=--record`` was started on an empty
+build folder at commit 2fba097, which carries the fixes of clean_run_2's
+three top misses:
+
+- the clock trunk's non-default rule at three times the M6 and M7 minimum
+  width, since the deck forbids even multiples (M7.W.3);
+- the ECO stage moves a register off a branch buffer only to the nearest
+  leaf of its column's tree within 40 um, and otherwise leaves it;
+- setup aims 20 ps past zero in the ECO stage and 15 ps in the mend stage.
+
+The machine of this run ran every stage about twice as slowly as that of
+clean_run_2, so a whole run no longer fits in one working session. Once the
+bank was at GDS, the run was stopped and started again as ``make signoff
+TOP_THREADS=12 SIGNOFF_ARGS=--record`` on the same build folder. No bank
+stage ran again, since every stage's inputs were unchanged, and the bank's
+sign-off run started over from the beginning.
+
+The run was still in the top's flow when this record was written. The top
+has not yet been signed off, and the project's own checks have not run.
+
+Bank
+----
+
+The bank passes sign-off with the figures of clean_run_2, to the last digit,
+from a database built again from nothing at the same commit of its flow::
+
+    SIGNOFF PASS gfd_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=23134 ... setup_slack_ns=0.010607 hold_slack_ns=0.005013 timed_endpoints=24142
+
+The release bars pass as well (``signoff run signoff/gfd_bank.toml
+--release``, own output folder)::
+
+    SIGNOFF PASS gfd_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Both runs read the worktree of the run, beside which no locked limits stood,
+so the lock check had nothing to compare. ``signoff run --only lock`` in the
+repository passes for both levels at the same limits.
+
+===========================  ==============  ==============
+Figure                       clean_run_2     this run
+===========================  ==============  ==============
+setup WNS at SS              +10.6 ps        +10.6 ps
+hold WNS at FF               +5.0 ps         +5.0 ps
+IR drop                      0.30%           0.30%
+port skew                    20.1 ps         20.1 ps
+clock-pin slew at TT         54.0 ps         54.0 ps
+cells at final               27,261          27,261
+===========================  ==============  ==============
+
+The ECO stage stopped in pin access on net2433 once, as in clean_run_2, and
+passed on its second attempt.
+
+Top, as far as it ran
+---------------------
+
+=================================  ==============  =============
+Figure                             SS              FF
+=================================  ==============  =============
+setup WNS after global route       +3.6 ps         +183.6 ps
+hold WNS after global route        +19.4 ps        -0.1 ps
+global-route overflow              0
+register clock arrival (ps)        461.8 to 493.7  300.8 to 332.6
+latest clock edge, banks included  536.3 ps        361.0 ps
+domain skew                        77.3 ps         60.2 ps
+cells after global route           56,711
+=================================  ==============  =============
+
+The clock figures are the flow's own report at global route, from the
+``clk`` pin to every register and SRAM clock pin of the top and, through
+the bank's view, to the first and last bank register.
+
+Stage times
+-----------
+
+=====================  =============  ==================
+Stage                  clean_run_2    this run
+=====================  =============  ==================
+bank detailed route    53 min         106 min
+bank ECO               29 min         52 min (11 and 41)
+top power grid         112 s          243 s
+top global placement   284 s          649 s
+top clock tree         582 s          1,395 s
+top global route       894 s          1,667 s
+=====================  =============  ==================
+
+The bank ran at 8 threads, the top in clean_run_2 at 8 and here at 12.
