@@ -68,6 +68,19 @@ domain skew                        77.3 ps         60.2 ps
 cells after global route           56,711
 =================================  ==============  =============
 
+Detailed route took 2,713 s and left no router or antenna violation. In the
+ECO stage, the core reset synchronizer's first stage, which the tree
+builder had hung on a branch buffer as in clean_run_2, stayed there::
+
+    clock pin of u_core_reset.stage1$_DFF_P_ stays on clkbuf_4_5_0_clock_registers_1_regs: nearest leaf 129.9 um away
+
+The stage's setup repair, on the extracted wiring with the changed nets
+estimated, found 8 endpoints under its 20 ps aim, the worst at +1.9 ps
+(``inv_mask[12]``), and brought all of them past it by swapping the
+threshold flavor of 7 cells. It added 31 buffers on 28 nets for slew and 346
+for hold, and routes 934 touched nets again. The stage was still routing
+when this record was written.
+
 The clock figures are the flow's own report at global route, from the
 ``clk`` pin to every register and SRAM clock pin of the top and, through
 the bank's view, to the first and last bank register.
@@ -84,6 +97,7 @@ top power grid         112 s          243 s
 top global placement   284 s          649 s
 top clock tree         582 s          1,395 s
 top global route       894 s          1,667 s
+top detailed route     1,582 s        2,713 s
 =====================  =============  ==================
 
 The bank ran at 8 threads, the top in clean_run_2 at 8 and here at 12.
