@@ -109,7 +109,9 @@ bench, coverage and mutant checks at both levels, the bank's flow through
 placement, the floorplan check, the early sign-off checks of both levels, the
 top through bank placement, and the negative tests of the target scripts.
 On a clean checkout of commit 252120a, with an empty home folder, it took
-26 minutes (1,584 s), most of it in the mutant runs.
+26 minutes (1,584 s), most of it in the mutant runs. On a clean checkout of
+4751c88 it took 72 minutes (4,344 s) on a machine about twice as slow, with
+`SIGNOFF_JOBS=3` beside a flow run of 12 threads.
 
 `make signoff` builds both levels to GDS and their hand-off views from a
 clean checkout and runs the sign-off command on each, the scan shift check,
