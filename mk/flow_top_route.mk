@@ -99,7 +99,10 @@ $(3): $$(STAMPS)/top_$(1).sha
 	  mv $$(TOP_LOGS)/$(1).log $$(TOP_LOGS)/$(1)_attempt_$$$$attempt.log; \
 	  echo "top: $(1) stopped in pin access on $$$$(tail -n 1 $$(TOP_REPORTS)/$(1)_stuck_nets.txt)"; \
 	done; \
-	if [ $$$$status -ne 0 ]; then tail -n 40 $$(TOP_LOGS)/$(1).log; rm -f $$@.tmp; exit 1; fi
+	if [ $$$$status -ne 0 ]; then \
+	  tail -n 40 $$$$(ls -t $$(TOP_LOGS)/$(1).log $$(TOP_LOGS)/$(1)_attempt_*.log 2>/dev/null | head -n 1); \
+	  rm -f $$@.tmp; exit 1; \
+	fi
 	@cat $$(TOP_LOGS)/$(1).time
 	@mv $$@.tmp $$@
 	@cat $$(TOP_REPORTS)/$(1)_summary.txt
