@@ -18,8 +18,9 @@ TOP_THREADS=12 SIGNOFF_ARGS=--record`` on the same build folder. No bank
 stage ran again, since every stage's inputs were unchanged, and the bank's
 sign-off run started over from the beginning.
 
-The run was still in the top's flow when this record was written. The top
-has not yet been signed off, and the project's own checks have not run.
+The top's flow stopped in its ECO stage, after three attempts that each
+ended in pin access (below). The top has not been signed off, and the
+project's own checks did not run.
 
 Bank
 ----
@@ -78,8 +79,27 @@ The stage's setup repair, on the extracted wiring with the changed nets
 estimated, found 8 endpoints under its 20 ps aim, the worst at +1.9 ps
 (``inv_mask[12]``), and brought all of them past it by swapping the
 threshold flavor of 7 cells. It added 31 buffers on 28 nets for slew and 346
-for hold, and routes 934 touched nets again. The stage was still routing
-when this record was written.
+for hold, and routes 934 touched nets again.
+
+Detailed route then stopped in pin access, on a pin of an unchanged cell
+whose net the change had not touched, in each of the stage's three
+attempts, each time on another pin::
+
+    [ERROR DRT-1231] Pin g_result\[1\].u_result.u_queue.entry\[568\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin g_result\[1\].u_result.u_queue.entry\[473\]$_DFF_P_/D does not have access point
+    [ERROR DRT-1231] Pin u_inv_arbiter.entry\[636\]$_DFF_P_/SE does not have access point
+
+Each attempt routes the nets of the earlier stops again, but repeats the
+whole repair first (16, 29 and 26 minutes), and the stage allows three. The
+top's flow therefore ended at the ECO stage. The run went on to the own
+checks and was stopped there, since they had no top to judge. The
+stage rule also failed to show the last attempt's log, since that log had
+been moved aside; a840c0b shows it.
+
+Commit a840c0b routes again, with the change, the nets of every cell that
+abuts a new, moved or resized cell in its row or the rows above and below
+(0.5 um of reach). On the routed top, 400 of the hold buffers had 1,573 such
+cells with 2,012 nets between them.
 
 The clock figures are the flow's own report at global route, from the
 ``clk`` pin to every register and SRAM clock pin of the top and, through
@@ -98,6 +118,7 @@ top global placement   284 s          649 s
 top clock tree         582 s          1,395 s
 top global route       894 s          1,667 s
 top detailed route     1,582 s        2,713 s
+top ECO                1,263 s        71 min (3 attempts, all stopped)
 =====================  =============  ==================
 
 The bank ran at 8 threads, the top in clean_run_2 at 8 and here at 12.

@@ -61,10 +61,13 @@ and mend stages aim 20 and 15 ps past zero in setup. A third clean run
 (record clean_run_3) was started on it. Its bank passes sign-off again with
 the same figures, and passes the release bars (`signoff run --release`).
 Its top passed global route with +3.6 ps of setup at SS, no overflow and
-77.3 ps of domain skew, and had not been signed off when this status was
-written, since the machine ran every stage about twice as slowly as before.
-The clock-pin slew and drc fixes are therefore not yet confirmed by a
-sign-off run of the top. Release 1.0 has not been made, since the top is not
+77.3 ps of domain skew, and detailed route with no violation, but its ECO
+stage stopped in pin access in all three attempts, on pins of cells beside
+the new hold buffers. Commit a840c0b routes the nets of such cells again
+with the change; it has not yet been through a whole run. The clock-pin
+slew and drc fixes are therefore not yet confirmed by a sign-off run of the
+top, and on this machine, about twice as slow as the last, a whole clean run
+takes longer than one working session. Release 1.0 has not been made, since the top is not
 signed off.
 
 An APB reset alone is handled as the interface specification requires only
