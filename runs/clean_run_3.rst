@@ -101,6 +101,21 @@ abuts a new, moved or resized cell in its row or the rows above and below
 (0.5 um of reach). On the routed top, 400 of the hold buffers had 1,573 such
 cells with 2,012 nets between them.
 
+The stage of a840c0b was run once by hand on the run's routed top, outside
+make and into a folder of its own, with no stuck nets carried over. Its
+repair was the same as above, and it routed 4,951 nets again (934 touched,
+4,017 beside changed cells). Its detailed route passed the first iteration
+without a pin-access stop, where all three attempts above had stopped
+between 40 and 50% of it, and had 14,136 markers left after that iteration::
+
+    nets of cells beside changed cells: 4017
+    nets touched 4951
+        Completing 100% with 14136 violations.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+Whether its route ends clean, and what it does to timing, was not known
+when this record was written.
+
 The clock figures are the flow's own report at global route, from the
 ``clk`` pin to every register and SRAM clock pin of the top and, through
 the bank's view, to the first and last bank register.
