@@ -113,8 +113,21 @@ between 40 and 50% of it, and had 14,136 markers left after that iteration::
         Completing 100% with 14136 violations.
     [INFO DRT-0195] Start 1st optimization iteration.
 
-Whether its route ends clean, and what it does to timing, was not known
-when this record was written.
+Its second iteration then stopped in pin access on yet another pin of an
+unchanged cell, after 1,915 s in all::
+
+        Completing 100% with 592 violations.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [ERROR DRT-1231] Pin u_inv_arbiter.entry\[969\]$_DFF_P_/D does not have access point
+
+So the cells beside the change are not the whole cause. The stops now come
+later in the route, where the router rips up and reroutes wires of nets that
+no change touched, which suggests that the incremental route has no access
+points for the pins of cells it was not given. That is not traced yet.
+Routing every signal net again from its guides, which the tool notes of the
+sign-off command give as the other remedy for DRT-1231, is the next attempt;
+it had cost 36 ps of setup when the guides came from a new global route
+(clean_run_1).
 
 The clock figures are the flow's own report at global route, from the
 ``clk`` pin to every register and SRAM clock pin of the top and, through
