@@ -127,7 +127,9 @@ points for the pins of cells it was not given. That is not traced yet.
 Routing every signal net again from its guides, which the tool notes of the
 sign-off command give as the other remedy for DRT-1231, is the next attempt;
 it had cost 36 ps of setup when the guides came from a new global route
-(clean_run_1).
+(clean_run_1). The pass over the cells beside the change was taken out again
+afterwards, since it did not remove the stops and made the bank's ECO stage
+run again; the stage rule's fix stays.
 
 The clock figures are the flow's own report at global route, from the
 ``clk`` pin to every register and SRAM clock pin of the top and, through

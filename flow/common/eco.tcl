@@ -158,52 +158,13 @@ proc widens {rule} {
 # moved or resized to another layout. with full_reroute every other net is
 # routed again as well, from a new global route, except the clock nets,
 # whose wires set the skew. returns the router's markers.
-# cells that abut a changed cell in its row or the rows above and below
-# detailed route stopped in pin access (DRT-1231) on pins of unchanged cells
-# beside new hold buffers, one pin an attempt, three attempts in a row at the
-# top (run record clean_run_3). their nets are routed again with the change.
-proc neighbours {changed} {
-  set block [ord::get_db_block]
-  set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {[string match CORE* [[$inst getMaster] getType]]} {
-      set box [$inst getBBox]
-      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-  }
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set found {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-      if {![dict exists $rows $y]} {
-        continue
-      }
-      foreach entry [dict get $rows $y] {
-        lassign $entry xmin xmax other
-        if {$xmax >= $x0 && $xmin <= $x1} {
-          dict set found [$other getName] $other
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
 proc route_touched {cells connections} {
   global reports route_drc_iterations rerouted stuck_nets full_reroute eco_name
   set block [ord::get_db_block]
   set touched {}
-  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set same [expr {[dict exists $cells $name] && [same_wiring [dict get $cells $name] [cell_of $inst]]}]
-    if {!$same} {
-      lappend changed $inst
-    }
     if {$same && !$full_reroute} {
       continue
     }
@@ -222,17 +183,6 @@ proc route_touched {cells connections} {
       dict set touched $name $net
     }
   }
-  set beside 0
-  foreach inst [neighbours $changed] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr beside
-      }
-    }
-  }
-  puts "nets of cells beside changed cells: $beside"
   foreach name $stuck_nets {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
