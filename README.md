@@ -63,8 +63,9 @@ the same figures, and passes the release bars (`signoff run --release`).
 Its top passed global route with +3.6 ps of setup at SS, no overflow and
 77.3 ps of domain skew, and detailed route with no violation, but its ECO
 stage stopped in pin access in all three attempts, on pins of cells beside
-the new hold buffers. Commit a840c0b routes the nets of such cells again
-with the change; it has not yet been through a whole run. The clock-pin
+the new hold buffers. Routing the nets of the cells beside each change
+again only moved the stop to a later route iteration (record clean_run_3),
+so that pass was taken out, and the stop's cause is not traced yet. The clock-pin
 slew and drc fixes are therefore not yet confirmed by a sign-off run of the
 top, and on this machine, about twice as slow as the last, a whole clean run
 takes longer than one working session. Release 1.0 has not been made, since the top is not
