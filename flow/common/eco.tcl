@@ -157,9 +157,11 @@ proc widens {rule} {
 # a net is touched when its pins changed or when one of its cells is new,
 # moved or resized to another layout. with full_reroute every other net is
 # routed again as well, from a new global route, except the clock nets,
-# whose wires set the skew. returns the router's markers.
+# whose wires set the skew. with route_from_guides every net, clock nets
+# too, is routed again from its guide, and only the touched nets get new
+# guides. returns the router's markers.
 proc route_touched {cells connections} {
-  global reports route_drc_iterations rerouted stuck_nets full_reroute eco_name
+  global reports route_drc_iterations rerouted stuck_nets full_reroute route_from_guides eco_name
   set block [ord::get_db_block]
   set touched {}
   foreach inst [$block getInsts] {
@@ -204,6 +206,27 @@ proc route_touched {cells connections} {
   # leaves every other guide as detailed route saved it.
   global_route -verbose
 
+  # with route_from_guides every net loses its wire once the touched nets have
+  # their guides, and detailed route routes the whole block again from the
+  # guides of its first route, as that route did. in a route of the touched
+  # nets alone, the router stopped in pin access (DRT-1231) on a pin of an
+  # untouched net in its third iteration in three attempts in a row at the
+  # top, each time on another flop's pin (run record clean_run_3): a net that
+  # keeps its wire is routed again only when a later iteration rips it up, and
+  # then had no access point.
+  if {$route_from_guides} {
+    dict for {name net} $touched {
+      dict set rerouted $name 1
+    }
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set rerouted [$net getName] 1
+      }
+    }
+    puts "nets routed again from their guides: [dict size $rerouted]"
+  }
+
   # the router takes up every net with a non-default rule again, and the roots
   # of the clock tree then found no legal path between the wires that stay
   # (419 of 462 markers in a trial). rules that only widen the spacing, as the
@@ -213,10 +236,11 @@ proc route_touched {cells connections} {
   # stays, since a wire written back at the default width has twice the
   # resistance: the top's clock trunk lost half its M6 width so, and its bank
   # clock pins spread from 2 to 35 ps (run record top_route_3).
+  # a route from the guides keeps every rule, as the first route did.
   set ruled {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && ![widens $rule]} {
+    if {!$route_from_guides && $rule ne "NULL" && ![widens $rule]} {
       lappend ruled $net $rule
       $net setNonDefaultRule NULL
     }

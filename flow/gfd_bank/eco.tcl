@@ -22,6 +22,7 @@ set eco_name eco
 set setup_margin 10
 set misses_stop 1
 set full_reroute 0
+set route_from_guides 0
 set delay_cell_pass 1
 set skip_buffer_removal 0
 

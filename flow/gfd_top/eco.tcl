@@ -46,6 +46,11 @@ set skip_buffer_removal 1
 # FF, with no router violation, in one attempt (run record clean_run_2).
 set full_reroute 0
 set delay_cell_pass 0
+# the touched nets alone, routed so, stopped the router in pin access on an
+# untouched pin in three attempts in a row (run record clean_run_3), so every
+# net is routed again from the guides of the first route, which keeps the
+# wires near those of the routed top where the change left them
+set route_from_guides 1
 
 # registers on a branch of the tree
 # the tree builder hung a few registers straight on branch buffers, whose

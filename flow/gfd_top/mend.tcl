@@ -37,6 +37,7 @@ set eco_name mend
 set setup_margin 15
 set skip_buffer_removal 1
 set full_reroute 0
+set route_from_guides 0
 set delay_cell_pass 0
 
 source $::env(FLOW_DIR)/common/eco.tcl
