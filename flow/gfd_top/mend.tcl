@@ -40,4 +40,121 @@ set full_reroute 0
 set route_from_guides 0
 set delay_cell_pass 0
 
+# clock-pin slew
+# sign-off holds every register clock pin to 60 ps at TT, and the repair
+# below leaves clock nets alone. in clean_run_3's sign-off 11 pins were over:
+# the ten pclk registers at the south edge between banks 0 and 1, whose leaf
+# buffer the tree builder had put in the spine, 87.3 um from the farthest of
+# them (100.0 ps), and the core reset synchronizer's first stage, which the
+# ECO stage leaves on a branch buffer 130 um from any leaf (63.4 ps). every
+# other leaf reached its registers within 59.8 um, at 53.6 ps at most. so a
+# leaf buffer whose farthest register lies more than leaf_span away is moved
+# to the middle of its registers, and a register whose clock net also drives
+# buffers gets a clock buffer of its own beside it. the nets of both lose
+# their wires, so that the route below routes them again.
+set leaf_span 60.0
+set pin_buffer BUFx4f_ASAP7_75t_SL
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_changed {}
+proc drop_wire {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  # registers and the tree's buffers among the loads, as the ECO stage
+  # counts them
+  set registers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match SDF* $master]} {
+      lappend registers $iterm
+    } elseif {[string match BUF* $master]} {
+      incr others
+    }
+  }
+  if {[llength $registers] == 0} {
+    continue
+  }
+  if {$others == 0} {
+    # a leaf: its registers' box against the buffer
+    lassign [$inst getLocation] bx by
+    set xs {}
+    set ys {}
+    set far 0
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      set far [expr {max($far, abs($x - $bx) + abs($y - $by))}]
+    }
+    if {$far / double($dbu) <= $leaf_span} {
+      continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $inst setLocation $x $y
+    drop_wire $net
+    drop_wire [[$inst findITerm A] getNet]
+    lappend clock_changed $inst
+    puts [format "clock leaf %s moved to the middle of its %d registers, %.1f um from the farthest before" \
+      [$inst getName] [llength $registers] [expr {$far / double($dbu)}]]
+  } else {
+    # registers on a branch: a buffer of their own beside each
+    foreach iterm $registers {
+      set register [$iterm getInst]
+      set pin [get_pins [$register getName]/[[$iterm getMTerm] getName]]
+      if {[llength $pin] != 1} {
+        stage_fail "clock pin of [$register getName] not found"
+      }
+      set name clock_pin_buffer_[llength $clock_changed]
+      insert_buffer -buffer_cell $pin_buffer -load_pins $pin -buffer_name $name -net_name ${name}_net
+      set buffer [$block findInst $name]
+      set new_net [[$buffer findITerm Y] getNet]
+      $new_net setSigType CLOCK
+      $buffer setLocation {*}[$register getLocation]
+      drop_wire $net
+      drop_wire $new_net
+      lappend clock_changed $buffer
+      puts [format "clock pin of %s on branch %s now behind %s" [$register getName] [$inst getName] $name]
+    }
+  }
+}
+puts "clock cells moved or added for clock-pin slew: [llength $clock_changed]"
+if {[llength $clock_changed] > 0} {
+  # only these cells are legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $clock_changed} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $clock_changed {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  foreach inst $clock_changed {
+    lassign [$inst getLocation] x y
+    puts [format "  %s at %.2f %.2f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+
 source $::env(FLOW_DIR)/common/eco.tcl
