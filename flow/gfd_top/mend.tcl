@@ -121,14 +121,24 @@ foreach inst [$block getInsts] {
       }
       set name clock_pin_buffer_[llength $clock_changed]
       insert_buffer -buffer_cell $pin_buffer -load_pins $pin -buffer_name $name -net_name ${name}_net
-      set buffer [$block findInst $name]
-      set new_net [[$buffer findITerm Y] getNet]
+      # insert_buffer may number the names it is given, so the buffer is
+      # found as the driver of the register's new clock net
+      set new_net [$iterm getNet]
+      set buffer {}
+      foreach driver [$new_net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set buffer [$driver getInst]
+        }
+      }
+      if {$new_net eq $net || $buffer eq {}} {
+        stage_fail "no clock buffer was inserted in front of [$register getName]"
+      }
       $new_net setSigType CLOCK
       $buffer setLocation {*}[$register getLocation]
       drop_wire $net
       drop_wire $new_net
       lappend clock_changed $buffer
-      puts [format "clock pin of %s on branch %s now behind %s" [$register getName] [$inst getName] $name]
+      puts [format "clock pin of %s on branch %s now behind %s" [$register getName] [$inst getName] [$buffer getName]]
     }
   }
 }
