@@ -19,8 +19,11 @@ stage ran again, since every stage's inputs were unchanged, and the bank's
 sign-off run started over from the beginning.
 
 The top's flow stopped in its ECO stage, after three attempts that each
-ended in pin access (below). The top has not been signed off, and the
-project's own checks did not run.
+ended in pin access (below). The run was continued on the same build folder
+at commit 73797dc, whose ECO stage routes every net again from the guides of
+the first route, and then at b2a7463 for the sign-off runs (section "Top,
+continued"). Only the two ECO stages and the stages after them ran again.
+The top then passed every sign-off check but the clock-pin slew.
 
 Bank
 ----
@@ -54,8 +57,8 @@ cells at final               27,261          27,261
 The ECO stage stopped in pin access on net2433 once, as in clean_run_2, and
 passed on its second attempt.
 
-Top, as far as it ran
----------------------
+Top, to detailed route
+----------------------
 
 =================================  ==============  =============
 Figure                             SS              FF
@@ -131,6 +134,103 @@ it had cost 36 ps of setup when the guides came from a new global route
 afterwards, since it did not remove the stops and made the bank's ECO stage
 run again; the stage rule's fix stays.
 
+Top, continued
+--------------
+
+Commit 73797dc gives the ECO stage a route from the guides
+(``route_from_guides``): once the touched nets have new guides from the
+global router, every net of the top loses its wire, clock nets too, and
+detailed route routes the whole top again from the guides that its first
+route saved, with every non-default rule in place, as that route did. The
+guides survive: on the routed top, 58,091 of 58,117 signal and clock nets
+had a guide before and after a global route of one net without its wire (a
+trial on the run's routed top). The bank's and the mend stage's routes are
+unchanged. The bank's ECO stage ran again, since its file had changed; it
+stopped once on net2433 as before, and its database came out identical
+byte for byte (SHA-256 11edc5a8...), so no later bank stage ran again.
+
+``make bank-eco`` and ``make top-eco TOP_THREADS=8`` ran side by side, the
+second with the bank's views taken as they were (``make -o``), then ``make
+top-gds top-final top-picture top-power-check bank-views TOP_THREADS=12``
+and, at b2a7463, ``make signoff TOP_THREADS=12 SIGNOFF_ARGS=--record``,
+which found every stage built and ran both sign-off runs and the own
+checks.
+
+The ECO stage's repair was that of the first attempts (7 threshold swaps,
+31 slew and 346 hold buffers, 934 touched nets), and its route passed
+without a stop::
+
+    nets touched 934
+    nets routed again from their guides: 58561
+        Completing 100% with 0 violations.
+
+========================  ================  ================
+ECO stage, both corners   before            after
+========================  ================  ================
+func setup at SS          +1.9 ps           +16.6 ps
+func hold at FF           +1.7 ps           +8.5 ps
+shift hold at FF          +2.8 ps           +10.1 ps
+detailed route            --                59 min 41 s, 0 violations
+wire length               875,297 um        875,370 um
+========================  ================  ================
+
+The stage took 4,748 s at 8 threads beside the bank's ECO stage. The mend
+stage then added 6 slew buffers, routed 12 nets again without a stop
+(1,543 s), and left setup at +16.3 ps and hold at +8.6 ps. The final
+report gives, at SS and FF:
+
+=================================  ==============  =============
+Figure                             SS              FF
+=================================  ==============  =============
+setup WNS                          +16.3 ps        +185.7 ps
+hold WNS                           +22.1 ps        +8.6 ps
+register clock arrival (ps)        456.7 to 503.5  318.9 to 352.6
+latest clock edge, banks included  549.8 ps        387.2 ps
+domain skew                        93.1 ps         68.3 ps
+cells                              57,187
+=================================  ==============  =============
+
+.. image:: img/clean_run_3.png
+   :alt: The routed top after the mend stage (final database, flow's picture)
+
+Sign-off of the top::
+
+    FAIL  clocks       14 of 16 items passed, 3436 s
+            fail slew/func/TT: 100.02 ps (at most 60), u_apb_reset.stage1$_DFF_P_/CLK; 11 of 13715 pins over
+            fail slew/shift/TT: 100.02 ps (at most 60), u_apb_reset.stage1$_DFF_P_/CLK; 11 of 13715 pins over
+    PASS  drc          3 of 3 items passed, 5173 s
+    SIGNOFF FAIL gfd_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup passes at +16.3 ps (``g_port[3].u_decode.addr[29]`` to
+``offset[12]``) and hold at +8.6 ps; IR drop is 1.56% on VDD and 1.22% on
+VSS; port skew 22.9 ps on ``clk`` at SS; the deck finds no violation, so
+the trunk's three-times rule is confirmed. The bank's sign-off run beside
+it passed again (28 checks, the lock check among them, since the worktree
+now had the locked limits beside it).
+
+The 11 clock pins over 60 ps are the ten ``pclk`` registers at the south
+edge between banks 0 and 1 (``apb_rdata``, ``apb_ready``, ``prst_n``,
+``u_apb_reset.stage1``, 84.6 to 100.0 ps), whose leaf buffer
+``clkbuf_3_2__f_pclk`` the tree builder put in the spine at y 85 um, 87.3
+um from the farthest of them, and the core reset synchronizer's first
+stage (63.4 ps), which the ECO stage leaves on a branch buffer 130 um from
+any leaf. Every other leaf of both trees reaches its registers within 59.8
+um, and no other register clock pin is over 53.6 ps. Commits e549a78 and
+fdf655a give the mend stage a pass at this cause (section "Clock-pin slew
+pass").
+
+Own checks of this sign-off: scan shift passes (20 chains), the APB reset
+bench, four-state and target scripts pass, and the clock-tree script
+passes (flat, latest edge 548.7 ps at SS and 386.4 ps at FF at a bank's
+SRAM, skew 92.1 and 67.5 ps). Flat timing passes in both modes at SS and
+FF: in func at SS, setup +15.7 ps inside the banks, +16.3 inside the top,
++64.3 from top to bank and +105.1 from bank to top; hold at FF +3.8 ps
+inside the banks and +8.6 inside the top. The flat budget table fails on
+two pins::
+
+    overrun func setup u_bank4/slot_port[1] 661.6 ps against 660.0 ps (1.6 ps over)
+    overrun shift hold u_bank5/verdict_valid 29.3 ps against 30.0 ps (0.7 ps over)
+
 The clock figures are the flow's own report at global route, from the
 ``clk`` pin to every register and SRAM clock pin of the top and, through
 the bank's view, to the first and last bank register.
@@ -148,7 +248,41 @@ top global placement   284 s          649 s
 top clock tree         582 s          1,395 s
 top global route       894 s          1,667 s
 top detailed route     1,582 s        2,713 s
-top ECO                1,263 s        71 min (3 attempts, all stopped)
+top ECO                1,263 s        71 min (3 attempts, all stopped);
+                                      4,748 s from the guides
+top mend               1,176 s        1,543 s
+top final              265 s          539 s
+top sign-off           --             5,173 s
 =====================  =============  ==================
 
 The bank ran at 8 threads, the top in clean_run_2 at 8 and here at 12.
+
+Clock-pin slew pass
+-------------------
+
+Commits e549a78 and fdf655a give the mend stage a pass ahead of its
+repair. A clock leaf buffer (one that drives registers and none of the
+tree's buffers) whose farthest register lies more than 60 um away moves to
+the middle of its registers' box, and a register whose clock net also
+drives tree buffers gets a BUFx4f of its own beside it. The 60 um stand
+between the worst leaf (87.3 um, 100.0 ps) and the next (59.8 um), whose
+registers are within the limit. Both nets of a changed buffer lose their
+wires, and only the changed cells are legalized.
+
+The mend stage of fdf655a was run on the database of this run's ECO stage,
+in a copy of the build folder (``build_c9``, so that the sign-off runs above
+kept their inputs), with ``make top-gds top-final top-picture
+top-power-check TOP_THREADS=8``::
+
+    clock leaf clkbuf_3_2__f_pclk moved to the middle of its 10 registers, 87.3 um from the farthest before
+    clock pin of u_core_reset.stage1$_DFF_P_ on branch clkbuf_4_5_0_clock_registers_1_regs now behind clock_pin_buffer_120701
+      clkbuf_3_2__f_pclk at 158.71 16.74
+      clock_pin_buffer_120701 at 318.17 1.89
+
+The moved clocks took func hold at FF to +4.8 ps on the extracted wiring,
+and the stage's hold repair brought it to +8.5 ps; it routed 14 nets again
+without a stop (2,352 s). The final report gives setup +16.3 ps at SS, hold
++8.5 ps at FF, and a domain skew of 86.2 ps at SS (93.1 before), since the
+reset synchronizer's first stage, the earliest register, is now clocked
+later. The sign-off runs of this database had not ended when this was
+written.

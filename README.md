@@ -14,67 +14,66 @@ copies of one hardened partition, `gfd_bank` (`u_bank0` to `u_bank7`). Each
 bank serves four hosts with a 256x128 grant SRAM and five 256x64 directory
 ways.
 
-![The routed top](runs/img/clean_run_2.png)
+![The routed top](runs/img/clean_run_3.png)
 
 ## Targets
 
-Rows marked clean-2 come from one `make signoff` on an empty build folder,
-run record clean_run_2 (top at commit cb9eba6); rows marked clean-1 from the
-run before it, record clean_run_1 at commit b886481. The bank is signed off,
-and the third clean run (clean_run_3, commit 2fba097) gave every bank figure
-again unchanged. The top is not signed off: in clean_run_2 it missed setup by
-3.8 ps on one endpoint and failed the clock-pin slew and drc checks.
+Rows marked clean-3 come from the third run on an empty build folder,
+record clean_run_3: the bank at commit 2fba097, the top's stages to
+detailed route at 2fba097 and its ECO stage and the stages after it at
+73797dc, both sign-off runs and the own checks at b2a7463. Rows marked
+clean-2 come from record clean_run_2 (commit cb9eba6), clean-1 from
+clean_run_1 (b886481). The bank is signed off. The top is not: it passes
+every sign-off check but the clock-pin slew.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +10.6 ps (sign-off); top -3.8 ps on 1 of 29,096 endpoints (sign-off, and flat in func); flat top to bank +76.0 ps, bank to top +111.0 ps, inside the banks +15.7 ps | clean-2 |
-| Hold at SS and FF | met | bank +5.0 ps at FF in both modes (sign-off); top +4.9 ps at FF (sign-off); flat +3.8 ps at FF in func | clean-2 |
+| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +10.6 ps, top +16.3 ps (sign-off); flat +15.7 ps inside the banks, +16.3 ps inside the top, top to bank +64.3 ps, bank to top +105.1 ps | clean-3 |
+| Hold at SS and FF | met | bank +5.0 ps, top +8.6 ps at FF in both modes (sign-off); flat +3.8 ps at FF inside the banks | clean-3 |
 | Latency to result or invalidation | at most 12 cycles | 10 to a result and 12 to a back-invalidation in every bank (per-bank table in the plan) | bench latency run |
 | Throughput, sustained workload | 4000 requests a kilocycle | 4000; 3217 with banks drawn at random (no target) | bench workload runs |
-| Clock insertion delay | at most 600 ps | 554.3 ps at SS, 391.6 ps at FF, flat, latest edge without derates (clock-tree script) | clean-2 |
-| Clock skew across the domain | at most 100 ps | 95.2 ps at SS, 73.9 ps at FF, flat (clock-tree script) | clean-2 |
-| Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 20.1 ps; top 44.5 ps (sign-off's port skew figure, which passes) | clean-2 |
-| Clock-pin slew | 60 ps at TT | bank 54.0 ps; top 149.1 ps on 11 pins, missed (sign-off) | clean-2 |
-| SLVT share | at most 25% of cells | bank 5.6%; top 7.9% | clean-2 |
-| Hold-buffer share | under 10% of cell area | bank 5.74%; top 1.93% | clean-2 |
-| Partition utilization | 54% | 53.8% placed, 56.5% final | clean-2 |
-| Outline | bank at most 17,100 um2, top at most 183,400 um2 | bank 17,052 um2; top 180,527 um2 (sign-off) | clean-2 |
-| Channels between partitions | at most 12 um | 8.7 um | clean-2 |
+| Clock insertion delay | at most 600 ps | 548.7 ps at SS, 386.4 ps at FF, flat, latest edge without derates (clock-tree script) | clean-3 |
+| Clock skew across the domain | at most 100 ps | 92.1 ps at SS, 67.5 ps at FF, flat (clock-tree script) | clean-3 |
+| Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 20.1 ps; top 22.9 ps on `clk`, 17.4 ps on `pclk` (sign-off) | clean-3 |
+| Clock-pin slew | 60 ps at TT | bank 54.0 ps; top 100.0 ps on 11 pins, missed (sign-off) | clean-3 |
+| SLVT share | at most 25% of cells | bank 5.6%; top 7.9% | clean-3 |
+| Hold-buffer share | under 10% of cell area | bank 5.74%; top 1.91% | clean-3 |
+| Partition utilization | 54% | 53.8% placed, 56.5% final | clean-3 |
+| Outline | bank at most 17,100 um2, top at most 183,400 um2 | bank 17,052 um2; top 180,527 um2 (sign-off) | clean-3 |
+| Channels between partitions | at most 12 um | 8.7 um | clean-3 |
 | Layers | bank M1-M6, top M7, M8-M9 power | bank routed on M2-M6; top on M2-M7, grid M5-M9 | clean-1 |
-| IR drop | 3% a rail (1% bank, 2% top) | bank 0.30%; top 1.56% on the worse rail (sign-off); sum 1.86% | clean-2 |
-| Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis), 27,261 at final | clean-2 |
-| Top size | about 17,000 cells (estimate) | 48,201 cells in synthesis (47,994 before the reset fix), to which the plan is corrected (the stores are listed there); 57,241 at final | clean-2 |
+| IR drop | 3% a rail (1% bank, 2% top) | bank 0.30%; top 1.56% on VDD, 1.22% on VSS (sign-off); sum 1.86% | clean-3 |
+| Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis), 27,261 at final | clean-3 |
+| Top size | about 17,000 cells (estimate) | 48,201 cells in synthesis (47,994 before the reset fix), to which the plan is corrected (the stores are listed there); 57,187 at final | clean-3 |
 
 ## Status
 
-The last complete `make signoff` on an empty build folder (record
-clean_run_2) gave SIGNOFF PASS for gfd_bank and SIGNOFF FAIL for gfd_top.
-The top missed setup by 3.8 ps on one endpoint and failed the clock-pin slew
-and drc checks. The scan shift, four-state, clock-tree and target scripts
-passed. Flat timing failed on the same 3.8 ps, and the flat budget table on
-one pin (a shift hold at bank 2, 0.5 ps short of its 0 ps budget).
+The third run on an empty build folder (record clean_run_3) gives SIGNOFF
+PASS for gfd_bank, which also passes the release bars, and SIGNOFF FAIL for
+gfd_top on one check: 11 of its 13,715 register clock pins are over the
+60 ps slew limit at TT (100.0 ps at worst). Setup (+16.3 ps), hold
+(+8.6 ps), IR drop, the deck and every other check of the top pass. The
+scan shift, APB reset, four-state, clock-tree and target scripts pass, and
+so does flat timing in both modes at SS and FF. The flat budget table
+fails on two pins, by 1.6 ps (a func setup at bank 4) and 0.7 ps (a shift
+hold at bank 5).
 
-Commit 2fba097 fixes the causes of the top's three misses: the clock trunk's
-rule now gives M6 and M7 three times their minimum width, the ECO stage no
-longer moves a register to a clock leaf more than 40 um away, and the ECO
-and mend stages aim 20 and 15 ps past zero in setup. A third clean run
-(record clean_run_3) was started on it. Its bank passes sign-off again with
-the same figures, and passes the release bars (`signoff run --release`).
-Its top passed global route with +3.6 ps of setup at SS, no overflow and
-77.3 ps of domain skew, and detailed route with no violation, but its ECO
-stage stopped in pin access in all three attempts, on pins of cells beside
-the new hold buffers. Routing the nets of the cells beside each change
-again only moved the stop to a later route iteration (record clean_run_3),
-so that pass was taken out, and the stop's cause is not traced yet. The clock-pin
-slew and drc fixes are therefore not yet confirmed by a sign-off run of the
-top, and on this machine, about twice as slow as the last, a whole clean run
-takes longer than one working session. Release 1.0 has not been made, since the top is not
-signed off.
+The run was not one `make signoff` from start to end. Its top stopped in
+the ECO stage's detailed route, in pin access, in all three attempts; the
+ECO stage now routes the whole top again from the guides of its first
+route (73797dc), and the run was continued on the same build folder from
+that stage (the record gives each step). The slow pins are ten `pclk`
+registers whose leaf buffer sits 87 um away in the spine, and the core
+reset synchronizer's first stage on a branch buffer. The mend stage now
+moves such a leaf to the middle of its registers and gives such a register
+a clock buffer of its own (fdf655a); that change has not yet been through
+sign-off. On this machine a whole clean run takes longer than one working
+session. Release 1.0 has not been made, since the top is not signed off.
 
 An APB reset alone is handled as the interface specification requires only
 while `clk` runs above about 850 MHz with `pclk` at 100 MHz (`make
 bench-reset-apb-alone`, plan, section on verification). The surviving mutants
-23 and 96 are now proved equal to the RTL by `make mutant-proofs`.
+23 and 96 are proved equal to the RTL by `make mutant-proofs`.
 
 Closed: the interface specification, the plan, the design review table,
 the Murphi models of the messages and of one bank's pipeline, the Python
@@ -87,11 +86,8 @@ its ECO and mend stages, and the hand-off views of both levels
 
 Open, each in `signoff/pending`:
 
-- top setup -3.8 ps at SS on one endpoint in clean_run_2, left by the ECO
-  stage's repair, which judges the nets it changes by their placement
-  estimate (the raised setup aims of 2fba097 are not yet tried through
-  sign-off);
-- flat timing and the flat budget table, as given in `signoff/pending`.
+- the top's clock-pin slew at TT, 100.0 ps against 60 on 11 pins;
+- the flat budget table, two pins over by 1.6 and 0.7 ps.
 
 ## RTL freeze
 
