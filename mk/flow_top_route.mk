@@ -85,7 +85,7 @@ $(TOP_BUILD)/9_route.odb: $(STAMPS)/top_droute.sha
 # with that net rerouted.
 define top_eco_rules
 $$(STAMPS)/top_$(1).sha: $(2) $$(VIEW_LIBS) FORCE
-	@$$(STAMP) $$@ flow/gfd_top/$(1).tcl flow/common/eco.tcl $$(TOP_SETTINGS) $$(TOP_SDC) $$(VIEW_LIBS) $(2)
+	@$$(STAMP) $$@ flow/gfd_top/$(1).tcl flow/gfd_top/clock_loads.tcl flow/common/eco.tcl $$(TOP_SETTINGS) $$(TOP_SDC) $$(VIEW_LIBS) $(2)
 
 $(3): $$(STAMPS)/top_$(1).sha
 	@mkdir -p $$(TOP_LOGS) $$(TOP_REPORTS)

@@ -64,23 +64,7 @@ set route_from_guides 1
 # stage at the south edge to a leaf 115 um away, and that leaf's wire broke
 # the clock-pin slew limit at 11 pins (run record clean_run_2).
 set leaf_reach 40.0
-proc clock_loads {inst} {
-  set registers {}
-  set buffers {}
-  set net [[$inst findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match SDF* $master]} {
-      lappend registers $iterm
-    } elseif {[string match BUF* $master]} {
-      lappend buffers [$iterm getInst]
-    }
-  }
-  return [list $registers $buffers]
-}
+source $::env(FLOW_DIR)/gfd_top/clock_loads.tcl
 
 # the column root above inst (cts.tcl names them clock_registers_N), or the
 # highest clock buffer above it where there is none (pclk)
@@ -136,14 +120,8 @@ proc nearest {insts x y} {
 set moved 0
 set kept 0
 set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
+foreach inst [clock_buffers] {
   set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
   lassign [clock_loads $inst] registers buffers
   if {[llength $buffers] == 0 || [llength $registers] == 0} {
     continue

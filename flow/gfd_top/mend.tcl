@@ -52,6 +52,7 @@ set delay_cell_pass 0
 # to the middle of its registers, and a register whose clock net also drives
 # buffers gets a clock buffer of its own beside it. the nets of both lose
 # their wires, so that the route below routes them again.
+source $::env(FLOW_DIR)/gfd_top/clock_loads.tcl
 set leaf_span 60.0
 set pin_buffer BUFx4f_ASAP7_75t_SL
 set block [ord::get_db_block]
@@ -62,29 +63,10 @@ proc drop_wire {net} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
+foreach inst [clock_buffers] {
   set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  # registers and the tree's buffers among the loads, as the ECO stage
-  # counts them
-  set registers {}
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match SDF* $master]} {
-      lappend registers $iterm
-    } elseif {[string match BUF* $master]} {
-      incr others
-    }
-  }
+  lassign [clock_loads $inst] registers buffers
+  set others [llength $buffers]
   if {[llength $registers] == 0} {
     continue
   }
