@@ -286,3 +286,27 @@ without a stop (2,352 s). The final report gives setup +16.3 ps at SS, hold
 reset synchronizer's first stage, the earliest register, is now clocked
 later. The sign-off runs of this database had not ended when this was
 written.
+
+Its sign-off, at fdf655a in the copied build folder, with ``make signoff
+TOP_THREADS=12 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` (every stage found
+built, both sign-off runs and the own checks run again)::
+
+    PASS  clocks       16 of 16 items passed, 3557 s
+            slew/func/TT 53.648 ps (at most 60), g_result[3].u_context.g_stage[2].load_valid$_DFF_P_/CLK; 0 of 13715 pins over
+    SIGNOFF PASS gfd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS gfd_bank (28 passed)
+    signoff: views=pass scan=pass reset-apb=pass fourstate=pass flat=FAIL clock-tree=pass targets=pass gfd_bank=pass gfd_top=pass
+
+The top is signed off: setup +16.3 ps at SS, hold +8.5 ps at FF, port skew
+16.4 ps on ``clk`` at SS, clock-pin slew 53.6 ps at TT, IR drop 1.56% on
+VDD and 1.22% on VSS, no deck violation. Flat timing passes (setup +15.7
+ps inside the banks, +16.3 inside the top; hold +3.8 ps at FF inside the
+banks), the clock-tree script passes (548.7 ps insertion at SS, skew 85.2
+ps at SS and 67.5 ps at FF), and the flat budget table fails on the same
+two pins as above, by 1.6 ps and 0.7 ps. Flat timing is the only own
+check that fails.
+
+This database is not from one clean ``make signoff``: the build folder
+was continued twice (73797dc, fdf655a), as given above, and 4e040f3 later
+moved the tree passes of both ECO stages into one shared file, so a
+``make`` at that commit runs the ECO and mend stages again.

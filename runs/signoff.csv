@@ -33,16 +33,16 @@ gfd_top,bench_latency_bank7_cycles,12
 gfd_top,bench_latency_cycles,12
 gfd_top,bench_random_requests_per_kcycle,2638
 gfd_top,bench_requests_per_kcycle,4000
-gfd_top,cell_area_um2,9662.94
+gfd_top,cell_area_um2,9663.13
 gfd_top,core_area_um2,178367
 gfd_top,die_area_um2,180527
 gfd_top,excepted_endpoints,360
 gfd_top,exceptions,8
-gfd_top,hold_slack_ns,0.00855
+gfd_top,hold_slack_ns,0.008545
 gfd_top,max_delays_ns,1
 gfd_top,period_ns,1
-gfd_top,power_mw,221.529
-gfd_top,setup_slack_ns,0.016293
+gfd_top,power_mw,221.535
+gfd_top,setup_slack_ns,0.016299
 gfd_top,synth_cells,48201
 gfd_top,timed_endpoints,59282
-gfd_top,wire_length_um,875370
+gfd_top,wire_length_um,875382
