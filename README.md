@@ -20,22 +20,23 @@ ways.
 
 Rows marked clean-3 come from the third run on an empty build folder,
 record clean_run_3: the bank at commit 2fba097, the top's stages to
-detailed route at 2fba097 and its ECO stage and the stages after it at
-73797dc, both sign-off runs and the own checks at b2a7463. Rows marked
+detailed route at 2fba097, its ECO stage at 73797dc, and its mend stage,
+the stages after it, both sign-off runs and the own checks at fdf655a.
+Both levels are signed off (SIGNOFF PASS); the flat budget table misses
+two pins. Rows marked
 clean-2 come from record clean_run_2 (commit cb9eba6), clean-1 from
-clean_run_1 (b886481). The bank is signed off. The top is not: it passes
-every sign-off check but the clock-pin slew.
+clean_run_1 (b886481).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +10.6 ps, top +16.3 ps (sign-off); flat +15.7 ps inside the banks, +16.3 ps inside the top, top to bank +64.3 ps, bank to top +105.1 ps | clean-3 |
-| Hold at SS and FF | met | bank +5.0 ps, top +8.6 ps at FF in both modes (sign-off); flat +3.8 ps at FF inside the banks | clean-3 |
+| Hold at SS and FF | met | bank +5.0 ps, top +8.5 ps at FF in both modes (sign-off); flat +3.8 ps at FF inside the banks | clean-3 |
 | Latency to result or invalidation | at most 12 cycles | 10 to a result and 12 to a back-invalidation in every bank (per-bank table in the plan) | bench latency run |
 | Throughput, sustained workload | 4000 requests a kilocycle | 4000; 3217 with banks drawn at random (no target) | bench workload runs |
 | Clock insertion delay | at most 600 ps | 548.7 ps at SS, 386.4 ps at FF, flat, latest edge without derates (clock-tree script) | clean-3 |
-| Clock skew across the domain | at most 100 ps | 92.1 ps at SS, 67.5 ps at FF, flat (clock-tree script) | clean-3 |
-| Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 20.1 ps; top 22.9 ps on `clk`, 17.4 ps on `pclk` (sign-off) | clean-3 |
-| Clock-pin slew | 60 ps at TT | bank 54.0 ps; top 100.0 ps on 11 pins, missed (sign-off) | clean-3 |
+| Clock skew across the domain | at most 100 ps | 85.2 ps at SS, 67.5 ps at FF, flat (clock-tree script) | clean-3 |
+| Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 20.1 ps; top 16.4 ps on `clk` (sign-off) | clean-3 |
+| Clock-pin slew | 60 ps at TT | bank 54.0 ps; top 53.6 ps (sign-off) | clean-3 |
 | SLVT share | at most 25% of cells | bank 5.6%; top 7.9% | clean-3 |
 | Hold-buffer share | under 10% of cell area | bank 5.74%; top 1.91% | clean-3 |
 | Partition utilization | 54% | 53.8% placed, 56.5% final | clean-3 |
@@ -48,27 +49,20 @@ every sign-off check but the clock-pin slew.
 
 ## Status
 
-The third run on an empty build folder (record clean_run_3) gives SIGNOFF
-PASS for gfd_bank, which also passes the release bars, and SIGNOFF FAIL for
-gfd_top on one check: 11 of its 13,715 register clock pins are over the
-60 ps slew limit at TT (100.0 ps at worst). Setup (+16.3 ps), hold
-(+8.6 ps), IR drop, the deck and every other check of the top pass. The
-scan shift, APB reset, four-state, clock-tree and target scripts pass, and
-so does flat timing in both modes at SS and FF. The flat budget table
-fails on two pins, by 1.6 ps (a func setup at bank 4) and 0.7 ps (a shift
-hold at bank 5).
+Record clean_run_3 gives SIGNOFF PASS for gfd_bank and SIGNOFF PASS for
+gfd_top (commit fdf655a). The scan shift, APB reset, four-state, clock-tree
+and target scripts pass, and flat timing passes in both modes at SS and
+FF. The flat budget table fails on two pins, by 1.6 ps (a func setup at
+bank 4) and 0.7 ps (a shift hold at bank 5), so `make signoff` still ends
+with flat=FAIL.
 
-The run was not one `make signoff` from start to end. Its top stopped in
-the ECO stage's detailed route, in pin access, in all three attempts; the
-ECO stage now routes the whole top again from the guides of its first
-route (73797dc), and the run was continued on the same build folder from
-that stage (the record gives each step). The slow pins are ten `pclk`
-registers whose leaf buffer sits 87 um away in the spine, and the core
-reset synchronizer's first stage on a branch buffer. The mend stage now
-moves such a leaf to the middle of its registers and gives such a register
-a clock buffer of its own (fdf655a); that change has not yet been through
-sign-off. On this machine a whole clean run takes longer than one working
-session. Release 1.0 has not been made, since the top is not signed off.
+The run was not one `make signoff` from start to end: the top's ECO stage
+stopped in pin access in all three attempts, and the build folder was
+continued from that stage twice, once with the ECO stage's route from the
+guides of the first route (73797dc) and once with the mend stage's
+clock-pin slew pass (fdf655a); the record gives each step. On this machine
+a whole clean run takes longer than one working session. Release 1.0 has
+not been made: it waits for one clean `make signoff` and the release runs.
 
 An APB reset alone is handled as the interface specification requires only
 while `clk` runs above about 850 MHz with `pclk` at 100 MHz (`make
@@ -86,7 +80,6 @@ its ECO and mend stages, and the hand-off views of both levels
 
 Open, each in `signoff/pending`:
 
-- the top's clock-pin slew at TT, 100.0 ps against 60 on 11 pins;
 - the flat budget table, two pins over by 1.6 and 0.7 ps.
 
 ## RTL freeze
