@@ -284,8 +284,7 @@ and the stage's hold repair brought it to +8.5 ps; it routed 14 nets again
 without a stop (2,352 s). The final report gives setup +16.3 ps at SS, hold
 +8.5 ps at FF, and a domain skew of 86.2 ps at SS (93.1 before), since the
 reset synchronizer's first stage, the earliest register, is now clocked
-later. The sign-off runs of this database had not ended when this was
-written.
+later. Its sign-off runs follow.
 
 Its sign-off, at fdf655a in the copied build folder, with ``make signoff
 TOP_THREADS=12 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` (every stage found
