@@ -125,6 +125,126 @@ foreach inst [clock_buffers] {
   }
 }
 puts "clock cells moved or added for clock-pin slew: [llength $clock_changed]"
+
+# bank port budgets
+# the flat run holds every bank copy's pins to the bank's port budgets, which
+# the top's own analysis does not see: it times a bank pin through the bank's
+# view, against the bank's own registers. in clean_run_3 two pins were over.
+# u_bank4/slot_port[1] took 661.6 ps of its 660.0 ps at SS in func; the
+# top's part of its worst path is the launch register
+# g_launch[4].u_launch.chosen_source[2], an SDFHx1 whose QN drives 12 loads
+# at 145 ps of slew, and a BUFx3 behind it that drives 32 loads at 117 ps.
+# so each cell on the worst setup path into a listed pin whose output slew is
+# over budget_slew at SS gets the smallest cell of its family with at least
+# twice its drive (in a trial on the ECO stage's database and parasitics,
+# SDFHx2 took 23.8 ps off that arrival and BUFx6f 21.5 ps). the other pin,
+# u_bank5/verdict_valid, had 29.3 ps of its 30.0 ps minimum in shift at FF,
+# and u_bank1/verdict_valid, on the same net, 35.6 ps. each gets a buffer of
+# its own at the pin, which adds its delay to the early arrival there, and
+# has 455 ps of the setup budget to spare in func.
+set budget_setup_pins {u_bank4/slot_port[1]}
+set budget_hold_pins {u_bank1/verdict_valid u_bank5/verdict_valid}
+set budget_slew 100.0
+set budget_hold_cell BUFx2_ASAP7_75t_R
+set budget_changed {}
+proc drop_cell_wires {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+# the smallest cell of a master's family and threshold voltage with at least
+# twice its drive, or nothing where the family has none
+proc stronger_cell {master} {
+  if {![regexp {^(.*)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> family drive vt]} {
+    return {}
+  }
+  set best {}
+  foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {[regexp "^${family}x(\\d+)f?_ASAP7_75t_$vt\$" $name -> other] && $other >= 2 * $drive
+        && ($best eq {} || $other < $best_drive)} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+# the buffers at the hold pins go in first, since insert_buffer stops on the
+# placement estimate that the resized cells leave behind (EST-0104)
+foreach pin_name $budget_hold_pins {
+  set pin [get_pins $pin_name]
+  if {[llength $pin] != 1} {
+    stage_fail "budget pin $pin_name not found"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set name budget_hold_[string map {/ _ [ _ ] _} $pin_name]
+  insert_buffer -buffer_cell $budget_hold_cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+  set new_net [$iterm getNet]
+  set buffer {}
+  foreach driver [$new_net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set buffer [$driver getInst]
+    }
+  }
+  if {$new_net eq $net || $buffer eq {}} {
+    stage_fail "no buffer was inserted in front of $pin_name"
+  }
+  # beside the pin, outside the bank; legalization below finds the site
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  drop_cell_wires $buffer
+  lappend budget_changed $buffer
+  puts "budget: $pin_name now behind [$buffer getName]"
+}
+
+if {[llength $budget_setup_pins]} {
+  # the slews are judged on the placement estimate, which the ECO stage
+  # below replaces with the extracted wiring before its own figures
+  estimate_parasitics -placement
+  set ::SIGNOFF_MODE func
+  read_constraints $eco_sdc
+}
+foreach pin_name $budget_setup_pins {
+  set pin [get_pins $pin_name]
+  if {[llength $pin] != 1} {
+    stage_fail "budget pin $pin_name not found"
+  }
+  set path [lindex [find_timing_paths -to $pin -path_delay max -corner SS -group_path_count 1] 0]
+  if {$path eq {}} {
+    stage_fail "no setup path into $pin_name"
+  }
+  puts [format "budget: %s arrival %.1f ps at SS from %s" $pin_name \
+    [get_property [lindex [get_property $path points] end] arrival] [get_full_name [get_property $path startpoint]]]
+  foreach point [get_property $path points] {
+    set out [get_property $point pin]
+    if {[get_property $out direction] ne "output" || [get_property $out is_hierarchical]} {
+      continue
+    }
+    set slew [get_property $out slew_max]
+    set inst [[sta::sta_to_db_pin $out] getInst]
+    set master [[$inst getMaster] getName]
+    if {$slew <= $budget_slew || [string match u_bank* [$inst getName]] || $inst in $budget_changed} {
+      continue
+    }
+    set target [stronger_cell $master]
+    if {$target eq {}} {
+      puts [format "budget:   %s %s slew %.1f ps, no stronger cell" [$inst getName] $master $slew]
+      continue
+    }
+    drop_cell_wires $inst
+    replace_cell [get_cells [$inst getName]] $target
+    drop_cell_wires $inst
+    lappend budget_changed $inst
+    puts [format "budget:   %s %s slew %.1f ps, now %s" [$inst getName] $master $slew $target]
+  }
+}
+puts "cells resized or added for the bank port budgets: [llength $budget_changed]"
+
+set clock_changed [concat $budget_changed $clock_changed]
 if {[llength $clock_changed] > 0} {
   # only these cells are legalized
   set locked {}
