@@ -9,14 +9,13 @@ corner. The core clock ``clk`` runs at 1.0 GHz and the APB clock ``pclk`` at
 100 MHz, asynchronous to it. The ports and their rules are given in the
 interface specification, which this document does not repeat.
 
-Every measured figure names the run it came from. ``clean_run_1`` is the run
-record of the latest build of both levels, from an empty build folder.
-``top_route_3`` and ``top_route_2`` are earlier tops with the same outline,
-pins and banks, and ``bank_route_4`` the bank before it. Figures marked
-``views`` were read from the hand-off views that ``make views`` wrote from
-the final databases of top_route_2 and bank_route_4. The bank is signed off.
-The top is not, and its open items stand in the sign-off pending list with
-their figures.
+Every measured figure names the run it came from. ``clean_run_3`` is the
+run record of the latest build of both levels, started on an empty build
+folder, and every figure below was measured on its final databases at
+commit fdf655a, their sign-off runs and own checks, or the hand-off views
+that ``make views`` wrote from those databases. Both levels are signed off. The flat budget
+table still misses two bank pins, by 1.6 and 0.7 ps, and they stand in the
+sign-off pending list with their figures.
 
 Outline
 -------
@@ -29,17 +28,18 @@ left corner.
 =====================================  =====================================  ============
 Item                                   Value                                  Run
 =====================================  =====================================  ============
-die                                    640.44 x 281.88 (180,527 um2)          top_route_2
-core                                   1.08 inside the die edge               top_route_2
-bank outline                           152.55 x 111.78                        bank_route_4
-south row, ``u_bank0`` to ``u_bank3``  R0, y 2.16 to 113.94                   top_route_2
-north row, ``u_bank4`` to ``u_bank7``  MX, y 167.94 to 279.72                 top_route_2
-bank columns, west edge x              2.16, 163.44, 324.576, 485.712         top_route_2
-spine                                  y 113.94 to 167.94 (54.0 um)           top_route_2
-channels between bank columns          8.73, 8.59 and 8.59 um wide            top_route_2
-utilization, banks counted as macros   82.3%                                  top_route_2
-cells placed in the top                57,090                                 top_route_3
-cells of all levels                    214,705                                top_route_2
+die                                    640.44 x 281.88 (180,527 um2)          clean_run_3
+core                                   1.08 inside the die edge, 1.35 at the  clean_run_3
+                                       north edge
+bank outline                           152.55 x 111.78                        clean_run_3
+south row, ``u_bank0`` to ``u_bank3``  R0, y 2.16 to 113.94                   clean_run_3
+north row, ``u_bank4`` to ``u_bank7``  MX, y 167.94 to 279.72                 clean_run_3
+bank columns, west edge x              2.16, 163.44, 324.576, 485.712         clean_run_3
+spine                                  y 113.94 to 167.94 (54.0 um)           clean_run_3
+channels between bank columns          8.73, 8.59 and 8.59 um wide            clean_run_3
+utilization, banks counted as macros   82.0%                                  clean_run_3
+cells placed in the top                57,189                                 clean_run_3
+cells of all levels                    214,902                                clean_run_3
 =====================================  =====================================  ============
 
 Banks 0 and 4 stand at the west end and banks 3 and 7 at the east end. The
@@ -56,18 +56,18 @@ channels and alternate between M5 and M7. The north edge has no pins.
 =====  ==================================================  ======  ===============  ========  ============
 Edge   Pins                                                Count   Position (um)    Layers    Run
 =====  ==================================================  ======  ===============  ========  ============
-west   fabric port 0                                       90      y 115.02-124.18  M4, M6    top_route_2
-west   fabric port 1                                       90      y 125.29-134.42  M4, M6    top_route_2
-west   invalidation port                                   106     y 135.52-146.32  M4, M6    top_route_2
-west   fabric port 2                                       90      y 147.47-156.62  M4, M6    top_route_2
-west   fabric port 3                                       90      y 157.69-166.86  M4, M6    top_route_2
-east   result port 0                                       98      y 115.02-127.12  M4, M6    top_route_2
-east   result port 1                                       98      y 128.27-140.37  M4, M6    top_route_2
-east   result port 2                                       98      y 141.52-153.62  M4, M6    top_route_2
-east   result port 3                                       98      y 154.76-166.86  M4, M6    top_route_2
-south  ``clk``                                             1       x 1.10           M7        top_route_2
-south  APB with ``pclk`` and ``presetn``                   87      x 155.77-162.35  M5, M7    top_route_2
-south  ``rst_n``, ``scan_en``, ``scan_mode``, scan chains  43      x 317.05-323.48  M5, M7    top_route_2
+west   fabric port 0                                       90      y 115.02-124.18  M4, M6    clean_run_3
+west   fabric port 1                                       90      y 125.29-134.42  M4, M6    clean_run_3
+west   invalidation port                                   106     y 135.52-146.32  M4, M6    clean_run_3
+west   fabric port 2                                       90      y 147.47-156.62  M4, M6    clean_run_3
+west   fabric port 3                                       90      y 157.69-166.86  M4, M6    clean_run_3
+east   result port 0                                       98      y 115.02-127.12  M4, M6    clean_run_3
+east   result port 1                                       98      y 128.27-140.37  M4, M6    clean_run_3
+east   result port 2                                       98      y 141.52-153.62  M4, M6    clean_run_3
+east   result port 3                                       98      y 154.76-166.86  M4, M6    clean_run_3
+south  ``clk``                                             1       x 1.10           M7        clean_run_3
+south  APB with ``pclk`` and ``presetn``                   87      x 155.77-162.35  M5, M7    clean_run_3
+south  ``rst_n``, ``scan_en``, ``scan_mode``, scan chains  43      x 317.05-323.48  M5, M7    clean_run_3
 =====  ==================================================  ======  ===============  ========  ============
 
 The APB pins stand in the channel between banks 0 and 1, and the reset and
@@ -86,12 +86,12 @@ and ``Pad``) are left to the integrator, for the bump connections.
 ======  =============================================================  ============
 Layer   Use in the block                                               Run
 ======  =============================================================  ============
-M1      cell pins and supply rails                                     top_route_2
-M2, M3  routing (202 and 188 mm of wire), supply rails on M2           top_route_2
-M4, M6  spine buses (309 and 128 mm of wire), west and east pins       top_route_2
-M5      routing, south pins, supply straps in the spine and channels   top_route_2
-M7      clock trunk, south pins, supply straps over the whole die      top_route_2
-M8, M9  supply mesh, supply pins of the abstract on M9                 top_route_2
+M1      cell pins and supply rails                                     clean_run_3
+M2, M3  routing (222 and 199 mm of wire), supply rails on M2           clean_run_3
+M4, M6  spine buses (315 and 115 mm of wire), west and east pins       clean_run_3
+M5      routing, south pins, supply straps in the spine and channels   clean_run_3
+M7      clock trunk, south pins, supply straps over the whole die      clean_run_3
+M8, M9  supply mesh, supply pins of the abstract on M9                 clean_run_3
 ======  =============================================================  ============
 
 Inside the block, rows stop 1.08 um from every bank, so no cell stands at a
@@ -120,36 +120,36 @@ top's own registers.
 =============================================================  ===============  ===============  =====  ============
 Figure (ps)                                                    SS               FF               Limit  Run
 =============================================================  ===============  ===============  =====  ============
-insertion to the latest flop or SRAM clock pin                 557.6            395.5            600    clean_run_1
-earliest flop                                                  471.0            323.1                   clean_run_1
-skew across the domain                                         86.6             72.3             100    clean_run_1
-top flops, least / mean / most                                 471.0 / 494.3    323.1 / 341.0           clean_run_1
-                                                               / 523.1          / 371.1
-bank flops, least / mean / most                                478.3 / 520.7    341.6 / 371.3           clean_run_1
-                                                               / 555.4          / 395.1
-SRAM clock pins, least / mean / most                           538.5 / 548.6    381.6 / 389.3           clean_run_1
-                                                               / 557.6          / 395.5
-mean arrival at the top's registers, ``clk``                   485.9            335.9                   clean_run_1
-mean arrival at the top's registers, ``pclk``                  111.8            75.2                    clean_run_1
-port registers on ``clk``, farthest from the mean (1,280)      19.6             15.1             50     clean_run_1
-port registers on ``pclk``, farthest from the mean (83)        13.2             15.3             500    clean_run_1
+insertion to the latest flop or SRAM clock pin                 548.7            386.4            600    clean_run_3
+earliest flop                                                  463.5            318.9                   clean_run_3
+skew across the domain                                         85.2             67.5             100    clean_run_3
+top flops, least / mean / most                                 463.5 / 482.5    318.9 / 332.2           clean_run_3
+                                                               / 503.5          / 352.6
+bank flops, least / mean / most                                473.2 / 513.2    337.0 / 364.3           clean_run_3
+                                                               / 547.1          / 385.1
+SRAM clock pins, least / mean / most                           532.6 / 540.9    376.9 / 382.1           clean_run_3
+                                                               / 548.7          / 386.4
+mean arrival at the top's registers, ``clk``                   474.2            327.1                   clean_run_3
+mean arrival at the top's registers, ``pclk``                  114.3            76.2                    clean_run_3
+port registers on ``clk``, farthest from the mean (1,280)      16.4             16.3             50     clean_run_3
+port registers on ``pclk``, farthest from the mean (83)        12.8             12.6             500    clean_run_3
 =============================================================  ===============  ===============  =====  ============
 
-At TT the mean arrival is 387.9 ps on ``clk`` and 87.2 ps on ``pclk``.
+At TT the mean arrival is 377.9 ps on ``clk`` and 88.8 ps on ``pclk``.
 
 Every port budget below counts from the mean arrival of the block's own
 registers, not from the ``clk`` pin. The integrator must therefore clock the
 neighbours that exchange data with the fabric, result and invalidation ports
-about 505.7 ps (SS) to 356.7 ps (FF) later than the edge at the ``clk`` pin,
+about 474.2 ps (SS) to 327.1 ps (FF) later than the edge at the ``clk`` pin,
 or take the difference out of the budgets. The block's insertion changes by
-149 ps between SS and FF, so a neighbour's tree that tracks it less closely
+147 ps between SS and FF, so a neighbour's tree that tracks it less closely
 loses the difference at one of the corners. The Liberty views carry the
 block's insertion in their arcs, so chip-level timing with them accounts for
 it without these numbers.
 
 The skew lies within the block and needs nothing from the integrator. At
-SS it is 113.8 ps, over the limit of 100 ps, which is open (top_route_3).
-The insertion limit of 600 ps is met by 21.7 ps at SS.
+SS it is 85.2 ps, within the limit of 100 ps. The insertion limit of 600 ps
+is met by 51.3 ps at SS.
 
 Port budgets
 ------------
@@ -172,27 +172,28 @@ or how much the neighbour may add to its own hold requirement at an output.
 Group                     Ports                                                    Dir  Budget  Slack, SS   Given back    Hold, FF     Run
                                                                                         (ps)    (ps)        (ps)          (ps)
 ========================  =======================================================  ===  ======  ==========  ============  ===========  ============
-fabric requests           ``fab<p>_valid``, ``_addr``, ``_spid``, ``_opcode``,     in   450     +43.2       493           -0.4         views
+fabric requests           ``fab<p>_valid``, ``_addr``, ``_spid``, ``_opcode``,     in   450     +50.9       501           +7.5         clean_run_3
                           ``_tag``
-fabric ready              ``fab<p>_ready``                                         out  450     +200.8      651           +90.9        views
-results                   ``res<p>_valid``, ``_dpa``, ``_partition``, ``_tag``,    out  500     +202.5      703           +37.1        views
+fabric ready              ``fab<p>_ready``                                         out  450     +179.3      629           +114.2       clean_run_3
+results                   ``res<p>_valid``, ``_dpa``, ``_partition``, ``_tag``,    out  500     +174.0      674           +43.9        clean_run_3
                           ``_status``
-result ready              ``res<p>_ready``                                         in   500     +35.5       536           +10.2        views
-invalidations             ``inv_valid``, ``inv_block`` and the other fields        out  400     +296.2      696           +62.1        views
-invalidation ready        ``inv_ready``                                            in   400     +73.1       473           +26.1        views
-APB inputs (``pclk``)     ``apb_addr``, ``apb_sel``, ``apb_enable``,               in   5,000   +4,491.3    9,491         +10.6        views
+result ready              ``res<p>_ready``                                         in   500     +50.8       551           +9.3         clean_run_3
+invalidations             ``inv_valid``, ``inv_block`` and the other fields        out  400     +258.6      659           +62.3        clean_run_3
+invalidation ready        ``inv_ready``                                            in   400     +41.5       442           +22.3        clean_run_3
+APB inputs (``pclk``)     ``apb_addr``, ``apb_sel``, ``apb_enable``,               in   5,000   +4,453.6    9,454         +45.5        clean_run_3
                           ``apb_write``, ``apb_wdata``
-APB outputs (``pclk``)    ``apb_rdata``, ``apb_ready``, ``apb_slverr``             out  5,000   +4,652.1    9,652         +93.9        views
+APB outputs (``pclk``)    ``apb_rdata``, ``apb_ready``, ``apb_slverr``             out  5,000   +4,580.2    9,580         +65.2        clean_run_3
 ========================  =======================================================  ===  ======  ==========  ============  ===========  ============
 
-The hold figure of the fabric requests is a miss of 0.4 ps at FF, from
-``fab0_addr[39]`` into its port stage, read with the flow's parasitics.
-Sign-off's own extraction does not show it. Until it is mended the neighbour
-must hold the fabric request fields for 0.4 ps past the mean arrival.
+The table's figures were read from the hand-off views, whose parasitics
+are the flow's own. The smallest hold figure, +7.5 ps at FF on the fabric
+requests, is from ``fab3_addr[55]`` into its port stage. Sign-off's own
+extraction gives the same path +10.1 ps.
 
 The scan ports carry a nominal 100 ps budget in ``func``, where the chains
 stand still, and 4 ns in ``shift``. ``rst_n`` and ``presetn`` are bounded to
-1 ns from the pin to their synchronizer, which they meet by 399.7 ps at SS.
+1 ns from the pin to their synchronizer, which they meet by 445.7 ps at SS
+(clean_run_3).
 
 Resets and synchronizers
 ------------------------
@@ -275,11 +276,11 @@ complement of what was shifted in.
 ==========  ==============================  =====  ============  ============  ============
 Chains      Through                         Clock  Flops each    Shifted out   Run
 ==========  ==============================  =====  ============  ============  ============
-0 to 15     bank *b* holds chains 2\ *b*    clk    2,863         inverted      top_route_2
+0 to 15     bank *b* holds chains 2\ *b*    clk    2,863         inverted      clean_run_3
             and 2\ *b*\ +1
-16, 17      the top's ``clk`` registers     clk    4,542         true          top_route_2
-18          the top's ``clk`` registers     clk    4,543         inverted      top_route_2
-19          the top's ``pclk`` registers    pclk   88            true          top_route_2
+16, 17      the top's ``clk`` registers     clk    4,542         true          clean_run_3
+18          the top's ``clk`` registers     clk    4,543         inverted      clean_run_3
+19          the top's ``pclk`` registers    pclk   88            true          clean_run_3
 ==========  ==============================  =====  ============  ============  ============
 
 In ``shift`` the tester drives ``clk`` and ``pclk`` at 100 MHz and holds
@@ -287,10 +288,12 @@ In ``shift`` the tester drives ``clk`` and ``pclk`` at 100 MHz and holds
 input and is also the test enable of every clock gate (``ICGx1_ASAP7_75t_R``),
 so gated registers shift too. ``scan_mode`` gates the scan outputs, which are
 low whenever it is low. Both must be low in functional operation. The scan
-ports have 4 ns budgets in ``shift``, where sign-off finds +399.7 ps of setup
-slack at SS and a hold miss of 3.4 ps at FF on 5 scan inputs of top
-registers (top_route_2, open). The shift through every chain is simulated on
-the final netlist (``make scan-check-top``). No test patterns are delivered.
+ports have 4 ns budgets in ``shift``, where sign-off finds them with at
+least 5,305.6 ps of setup slack at SS and 20.1 ps of hold slack at FF. Every
+hold path of the mode passes at FF, the worst by 8.5 ps into the scan input
+of a top register (clean_run_3). The shift through every chain is simulated
+on the final netlist (``make scan-check-top``). No test patterns are
+delivered.
 
 Power
 -----
@@ -306,15 +309,15 @@ feeds the grid at three points on each such strap, 6 um apart
 ======================================  ==================================================  ============
 Item                                    Value                                               Run
 ======================================  ==================================================  ============
-bumps                                   65 VDD (13 x 5), 60 VSS (12 x 5)                    top_route_2
-feed points                             255 VDD, 240 VSS                                    top_route_2
-M9 straps (supply pins of the LEF)      1.6 um wide, 53 VDD and 54 VSS, one pair every      top_route_2
+bumps                                   65 VDD (13 x 5), 60 VSS (12 x 5)                    clean_run_3
+feed points                             255 VDD, 240 VSS                                    clean_run_3
+M9 straps (supply pins of the LEF)      1.6 um wide, 53 VDD and 54 VSS, one pair every      clean_run_3
                                         12 um, vertical
-M8 mesh                                 1.6 um straps, one pair every 6 um, horizontal      top_route_3
-M7 straps                               0.544 um, one pair every 10.8 um, over the whole    top_route_2
+M8 mesh                                 1.6 um straps, one pair every 6 um, horizontal      clean_run_3
+M7 straps                               0.544 um, one pair every 10.8 um, over the whole    clean_run_3
                                         die, with vias onto the banks' M6 pins
-M5, M6 straps                           spine and channels, one pair every 10.8 um          top_route_2
-bank supply pins                        M6 straps, 21 VDD and 21 VSS                        bank_route_4
+M5, M6 straps                           spine and channels, one pair every 10.8 um          clean_run_3
+bank supply pins                        M6 straps, 21 VDD and 21 VSS                        clean_run_3
 ======================================  ==================================================  ============
 
 The static drop allowed on each rail is 3% of the supply, shared as 1% inside
@@ -325,8 +328,8 @@ bounds the drop from above.
 ====  ===============  ==================================  =====  =====  =========================
 Rail  Bank             Top                                 Sum    Limit  Run
 ====  ===============  ==================================  =====  =====  =========================
-VDD   0.28% (1.99 mV)  1.56% (10.9 mV, in ``u_bank7``)     1.84%  3%     bank_route_4, top_route_3
-VSS   0.28% (1.98 mV)  1.22% (8.6 mV, in ``u_bank0``)      1.50%  3%     bank_route_4, top_route_3
+VDD   0.26% (1.80 mV)  1.56% (10.9 mV, in ``u_bank7``)     1.82%  3%     clean_run_3
+VSS   0.30% (2.07 mV)  1.22% (8.55 mV, in ``u_bank0``)     1.52%  3%     clean_run_3
 ====  ===============  ==================================  =====  =====  =========================
 
 Both rails of the top are within their 2% share. The drop maps of the top
@@ -338,13 +341,13 @@ without cell delays (so glitch power is left out):
 ====================================  ==========  ============
 Part                                  mW          Run
 ====================================  ==========  ============
-whole block                           221.5       top_route_2
-eight banks, 25.2 each                201.6       bank_route_4
-of a bank, its five SRAMs             20.2        bank_route_4
-of a bank, its clock                  2.7         bank_route_4
-the top's own cells                   20.0        top_route_2
-of the top, its clock                 10.4        top_route_2
-of the top, leakage                   0.17        top_route_2
+whole block                           221.5       clean_run_3
+eight banks, 25.2 each                201.6       clean_run_3
+of a bank, its six SRAMs              20.2        clean_run_3
+of a bank, its clock                  2.7         clean_run_3
+the top's own cells                   20.0        clean_run_3
+of the top, its clock                 10.4        clean_run_3
+of the top, leakage                   0.16        clean_run_3
 ====================================  ==========  ============
 
 The SRAMs' power comes from their typical view and the planned 3 mW for each
@@ -389,20 +392,19 @@ again only when the content of its inputs changes.
        arrival as their reference pin, so each file goes with its own level's
        netlist.
 
-The views were read back to check them (``views``, from top_route_2 and
-bank_route_4). Both LEF abstracts read into OpenROAD, and their signal pins
-match their netlist's ports (989 bits for the top, 208 for the bank). All six
-Liberty files read into sta. Each netlist with its SPEF and its SDC timed in
-sta as sign-off times it:
+The views were read back to check them (clean_run_3). Both LEF abstracts
+read into OpenROAD, and their signal pins match their netlist's ports (989
+bits for the top, 208 for the bank). All six Liberty files read into sta.
+Each netlist with its SPEF and its SDC timed in sta as sign-off times it:
 
 =========  =====  ==========  ===========  ===========  ============
 Level      Mode   Setup, SS   Hold, SS     Hold, FF     Run
                   (ps)        (ps)         (ps)
 =========  =====  ==========  ===========  ===========  ============
-gfd_top    func   +3.0        +21.4        -3.4         views
-gfd_top    shift  +389.2      +28.6        -1.5         views
-gfd_bank   func   +21.1       +9.9         +5.0         views
-gfd_bank   shift  +5,327.0    +12.2        +5.1         views
+gfd_top    func   +16.3       +22.1        +7.5         clean_run_3
+gfd_top    shift  +440.9      +28.8        +9.7         clean_run_3
+gfd_bank   func   +10.6       +24.5        +5.0         clean_run_3
+gfd_bank   shift  +5,199.4    +20.3        +5.3         clean_run_3
 =========  =====  ==========  ===========  ===========  ============
 
 The views leave out the following, and figures that rest on them are
@@ -420,12 +422,12 @@ estimates:
   in force, and an input slew limit of 320 ps. The top's model is the tool's
   own, for a sharp edge at every pin, since its ports run on two clocks with
   budgets counted from a register. The project's flat run over both levels'
-  netlists and SPEF reads +15.2 ps at SS from the top into the banks and
-  -3.7 ps inside the top (clean_run_1, open).
-- The top's models at SS give the ``clk`` clock-tree path as 437.5 ps for the
-  minimum and 337.1 ps for the maximum (views), the minimum above the
-  maximum. The cause is not traced. The insertion figures of the section
-  Clock are the measured ones.
+  netlists and SPEF reads +64.3 ps at SS from the top into the banks and
+  +16.3 ps inside the top (clean_run_3).
+- The top's models at SS give the ``clk`` clock-tree path for a rising edge
+  as 414.3 ps for the minimum and 291.9 ps for the maximum (clean_run_3),
+  the minimum above the maximum. The cause is not traced. The insertion
+  figures of the section Clock are the measured ones.
 - OpenSTA passes no clock through a clock gate whose test enable is held
   high, so in ``shift`` it leaves the gated registers untimed (18,714
   endpoints of the top, 4,599 of the bank, with these SDC files). Sign-off
@@ -443,6 +445,5 @@ measures each bank where it stands.
 =====  ===================  =========================  ================================
 Bank   Result (cycles)      Invalidation (cycles)      Run
 =====  ===================  =========================  ================================
-0-7    to be entered        to be entered              bench per-bank latency run, not
-                                                       yet recorded
+0-7    10                   12                         clean_run_3
 =====  ===================  =========================  ================================

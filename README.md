@@ -47,6 +47,28 @@ clean_run_1 (b886481).
 | Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis), 27,261 at final | clean-3 |
 | Top size | about 17,000 cells (estimate) | 48,201 cells in synthesis (47,994 before the reset fix), to which the plan is corrected (the stores are listed there); 57,187 at final | clean-3 |
 
+Latency to each bank, in cycles from the fabric port register to the
+result port register and to the invalidation port register, from the bench's
+latency run (`make bench-latency`, seed 1, every request alone, every bank
+reached from every port and host; the same table with counts and evictions
+is in the plan, section on latency):
+
+| Bank | Results | Result, min / mean / max | Back-invalidations | Back-invalidation, min / mean / max |
+|---|---|---|---|---|
+| 0 | 39 | 10 / 10.00 / 10 | 8 | 12 / 12.00 / 12 |
+| 1 | 39 | 10 / 10.00 / 10 | 8 | 12 / 12.00 / 12 |
+| 2 | 39 | 10 / 10.00 / 10 | 8 | 12 / 12.00 / 12 |
+| 3 | 39 | 10 / 10.00 / 10 | 8 | 12 / 12.00 / 12 |
+| 4 | 39 | 10 / 10.00 / 10 | 8 | 12 / 12.00 / 12 |
+| 5 | 39 | 10 / 10.00 / 10 | 8 | 12 / 12.00 / 12 |
+| 6 | 39 | 10 / 10.00 / 10 | 8 | 12 / 12.00 / 12 |
+| 7 | 39 | 10 / 10.00 / 10 | 8 | 12 / 12.00 / 12 |
+
+The throughput runs (`make bench-throughput`, seed 1) give 4000 requests a
+kilocycle on the sustained workload (the requirement), 3217 with the
+workload's banks drawn at random and 2638 on the random run; the last two
+have no target.
+
 ## Status
 
 Record clean_run_3 gives SIGNOFF PASS for gfd_bank and SIGNOFF PASS for
