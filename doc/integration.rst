@@ -13,9 +13,11 @@ Every measured figure names the run it came from. ``clean_run_3`` is the
 run record of the latest build of both levels, started on an empty build
 folder, and every figure below was measured on its final databases at
 commit fdf655a, their sign-off runs and own checks, or the hand-off views
-that ``make views`` wrote from those databases. Both levels are signed off. The flat budget
-table still misses two bank pins, by 1.6 and 0.7 ps, and they stand in the
-sign-off pending list with their figures.
+that ``make views`` wrote from those databases. Both levels are signed off. On those
+databases the flat budget table missed two bank pins, by 1.6 and 0.7 ps.
+At commit d15217b the mend stage's bank port budget pass closes both, with
+two buffers and two stronger cells in the spine, and the run record gives
+the figures after it.
 
 Outline
 -------

@@ -309,3 +309,97 @@ This database is not from one clean ``make signoff``: the build folder
 was continued twice (73797dc, fdf655a), as given above, and 4e040f3 later
 moved the tree passes of both ECO stages into one shared file, so a
 ``make`` at that commit runs the ECO and mend stages again.
+
+Bank port budget pass
+---------------------
+
+The flat budget table of the database above failed on two pins. Both were
+traced in flat sessions at SS and FF with both netlists and parasitics
+loaded, as the flat run loads them.
+
+``u_bank4/slot_port[1]`` arrived 661.6 ps after the clock at the bank's
+reference register, against its 660.0 ps budget. The top's part of the worst
+path starts at ``g_launch[4].u_launch.chosen_source[2]``, an SDFHx1 whose QN
+drives 12 loads at 145 ps of slew, followed by a BUFx3 that drives 32 loads
+at 117 ps and an AOI21x1 at 240 ps::
+
+    g_launch[4].u_launch.chosen_source[2]$_DFF_P_/QN (SDFHx1)   12  145.0  128.8   642.0 v
+    place15012/Y (BUFx3)                                        32  117.1   72.6   723.4 v
+    _73953_/Y (AOI21x1)                                          1  240.5  100.4   992.3 ^
+    u_bank4/hold5923/A (BUFx2_ASAP7_75t_R)                                       1202.7 ^
+
+The top's own analysis reads this pin through the bank's view with 143 ps of
+slack, so its repair had no reason to touch the path. ``u_bank5/verdict_valid``
+had 29.3 ps of its 30.0 ps minimum in shift at FF. The bank's shift
+constraints count from another reference register than its func ones, 10 ps
+later at FF, so the same pin had 39.5 ps in func. ``u_bank1/verdict_valid``,
+on the same net, had 35.6 ps.
+
+Commit d15217b gives the mend stage a pass ahead of its clock-pin pass. Each
+cell on the worst setup path into a listed bank pin whose output slew is over
+100 ps at SS gets the smallest cell of its family with at least twice its
+drive, and each listed hold pin gets a BUFx2 of its own beside it. The pins
+are listed in the stage, from the table above. In a trial on the ECO stage's
+database with its extracted parasitics, SDFHx2 in place of the launch
+register took 23.8 ps off the arrival and BUFx6f in place of its buffer
+21.5 ps. The AOI21x1 is the family's strongest cell and stays.
+
+The commit's ``make signoff TOP_THREADS=8`` was run in another copy of the
+build folder (``build_c10``). The ECO stage ran again, because 4e040f3 had
+changed its inputs, and wrote a database byte-identical to the one above
+(91 minutes). The mend stage then logged::
+
+    budget: u_bank1/verdict_valid now behind budget_hold_u_bank1_verdict_valid20702
+    budget: u_bank5/verdict_valid now behind budget_hold_u_bank5_verdict_valid20703
+    budget: u_bank4/slot_port[1] arrival 1243.6 ps at SS from g_launch[4].u_launch.chosen_source[2]$_DFF_P_/QN
+    budget:   g_launch\[4\].u_launch.chosen_source\[2\]$_DFF_P_ SDFHx1_ASAP7_75t_L slew 164.7 ps, now SDFHx2_ASAP7_75t_L
+    budget:   place15012 BUFx3_ASAP7_75t_L slew 134.4 ps, now BUFx6f_ASAP7_75t_L
+    budget:   _73953_ AOI21x1_ASAP7_75t_R slew 228.1 ps, no stronger cell
+
+The clock-pin pass found the same leaf and register as before. The stage
+ran for 36 minutes with no router violation, and left setup at +16.3 ps
+(SS) and hold at +8.5 ps (FF), as before.
+
+=======================================  ===============  ==============  ========
+Flat budget figure                       before, fdf655a  after, d15217b  Budget
+=======================================  ===============  ==============  ========
+u_bank4/slot_port[1], func setup at SS   661.6 ps         589.1 ps        660.0 ps
+u_bank4/slot_port[1], shift setup at SS  648.6 ps         576.1 ps        660.0 ps
+u_bank5/verdict_valid, shift hold at FF  29.3 ps          51.0 ps         30.0 ps
+u_bank1/verdict_valid, shift hold at FF  35.6 ps          58.0 ps         30.0 ps
+u_bank5/verdict_valid, func setup at SS  116.9 ps         169.9 ps        580.0 ps
+=======================================  ===============  ==============  ========
+
+The flat budget table now passes (``BUDGETS PASS``). Its smallest margin is
+1.8 ps, a shift hold at FF on ``u_bank2/evict_credit`` against a budget of
+0 ps, which the pass did not change. The pass names its pins, so a run whose
+worst pins differ from this one's is not covered by it. The flat run itself
+checks every pin of every copy.
+
+The rest of the same ``make signoff`` (final 664 s, GDS, views, both
+sign-off runs and the own checks, without ``--record``) ended::
+
+    SIGNOFF PASS gfd_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS gfd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: views=pass scan=pass reset-apb=pass fourstate=pass flat=pass clock-tree=pass targets=pass gfd_bank=pass gfd_top=pass
+
+Every step of ``make signoff`` passes on this database. The top's sign-off
+gives setup +16.3 ps at SS, hold +8.5 ps at FF, clock-pin slew 53.6 ps at
+TT, port skew 16.4 ps on ``clk`` at SS, IR drop 1.56% on VDD and 1.22% on
+VSS, and no deck violation in the 377 windows that it drew. Its record check
+compared 26 figures with those of ``runs/signoff.csv`` from the database
+before the pass, and all agreed. Flat timing gives setup +15.7 ps inside
+the banks, +16.3 inside the top, +64.2 from top to bank and +105.0 from bank
+to top at SS, and hold +3.8 ps inside the banks at FF. The clock-tree
+script gives 548.9 ps of insertion and 85.3 ps of skew at SS, and 386.6 and
+67.6 ps at FF. The top has 57,191 cells at final, the two new buffers more than the
+57,189 of the final report before the pass.
+
+.. image:: img/clean_run_3_budgets.png
+
+This is still not one clean ``make signoff``. The build folder was carried
+on from the database of the sections above, whose ECO stage ran at 73797dc
+and whose earlier stages ran at 2fba097, and the ECO stage's output came
+out byte-identical at d15217b. No run from an empty build folder at
+d15217b has finished yet.

@@ -35,7 +35,8 @@ clean-2           both     cb9eba6   GDS, sign-off   -3.8       -0.004         +
 clean-3-bank      bank     2fba097   GDS, sign-off   +10.6      0              +5.0    0         0      27,261 cells     clean_run_3
 clean-3-top       top      2fba097   ECO, stopped    +3.6       0              -0.1    0         --     56,711 cells     clean_run_3
 clean-3-top-b     top      b2a7463   GDS, sign-off   +16.3      0              +8.6    0         0      57,187 cells     clean_run_3
-clean-3-top-c     top      fdf655a   GDS, sign-off   +16.3      0              +8.5    0         0      57,188 cells     clean_run_3
+clean-3-top-c     top      fdf655a   GDS, sign-off   +16.3      0              +8.5    0         0      57,189 cells     clean_run_3
+clean-3-top-d     top      d15217b   GDS, sign-off   +16.3      0              +8.5    0         0      57,191 cells     clean_run_3
 ================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
 
 Each record is the file of its name in this folder.
