@@ -63,6 +63,25 @@ proc drop_wire {net} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# a buffer in front of one load pin, found as the driver of the pin's new net,
+# since insert_buffer may number the names it is given
+proc buffer_before {pin cell name} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+  set new_net [$iterm getNet]
+  set buffer {}
+  foreach driver [$new_net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set buffer [$driver getInst]
+    }
+  }
+  if {$new_net eq $net || $buffer eq {}} {
+    stage_fail "no buffer was inserted in front of [get_full_name $pin]"
+  }
+  return $buffer
+}
+
 foreach inst [clock_buffers] {
   set net [[$inst findITerm Y] getNet]
   lassign [clock_loads $inst] registers buffers
@@ -101,20 +120,8 @@ foreach inst [clock_buffers] {
       if {[llength $pin] != 1} {
         stage_fail "clock pin of [$register getName] not found"
       }
-      set name clock_pin_buffer_[llength $clock_changed]
-      insert_buffer -buffer_cell $pin_buffer -load_pins $pin -buffer_name $name -net_name ${name}_net
-      # insert_buffer may number the names it is given, so the buffer is
-      # found as the driver of the register's new clock net
+      set buffer [buffer_before $pin $pin_buffer clock_pin_buffer_[llength $clock_changed]]
       set new_net [$iterm getNet]
-      set buffer {}
-      foreach driver [$new_net getITerms] {
-        if {[$driver isOutputSignal]} {
-          set buffer [$driver getInst]
-        }
-      }
-      if {$new_net eq $net || $buffer eq {}} {
-        stage_fail "no clock buffer was inserted in front of [$register getName]"
-      }
       $new_net setSigType CLOCK
       $buffer setLocation {*}[$register getLocation]
       drop_wire $net
@@ -179,20 +186,8 @@ foreach pin_name $budget_hold_pins {
   if {[llength $pin] != 1} {
     stage_fail "budget pin $pin_name not found"
   }
+  set buffer [buffer_before $pin $budget_hold_cell budget_hold_[string map {/ _ [ _ ] _} $pin_name]]
   set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  set name budget_hold_[string map {/ _ [ _ ] _} $pin_name]
-  insert_buffer -buffer_cell $budget_hold_cell -load_pins $pin -buffer_name $name -net_name ${name}_net
-  set new_net [$iterm getNet]
-  set buffer {}
-  foreach driver [$new_net getITerms] {
-    if {[$driver isOutputSignal]} {
-      set buffer [$driver getInst]
-    }
-  }
-  if {$new_net eq $net || $buffer eq {}} {
-    stage_fail "no buffer was inserted in front of $pin_name"
-  }
   # beside the pin, outside the bank; legalization below finds the site
   set box [$iterm getBBox]
   $buffer setLocation [$box xMax] [$box yMin]
