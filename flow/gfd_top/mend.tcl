@@ -136,21 +136,144 @@ puts "clock cells moved or added for clock-pin slew: [llength $clock_changed]"
 # bank port budgets
 # the flat run holds every bank copy's pins to the bank's port budgets, which
 # the top's own analysis does not see: it times a bank pin through the bank's
-# view, against the bank's own registers. in clean_run_3 two pins were over.
-# u_bank4/slot_port[1] took 661.6 ps of its 660.0 ps at SS in func; the
-# top's part of its worst path is the launch register
+# view, against the bank's own registers. in clean_run_3 two pins were over:
+# u_bank4/slot_port[1] took 661.6 ps of its 660.0 ps at SS in func, and
+# u_bank5/verdict_valid had 29.3 ps of its 30.0 ps minimum in shift at FF.
+# the top's part of the first path is the launch register
 # g_launch[4].u_launch.chosen_source[2], an SDFHx1 whose QN drives 12 loads
 # at 145 ps of slew, and a BUFx3 behind it that drives 32 loads at 117 ps.
-# so each cell on the worst setup path into a listed pin whose output slew is
-# over budget_slew at SS gets the smallest cell of its family with at least
-# twice its drive (in a trial on the ECO stage's database and parasitics,
-# SDFHx2 took 23.8 ps off that arrival and BUFx6f 21.5 ps). the other pin,
-# u_bank5/verdict_valid, had 29.3 ps of its 30.0 ps minimum in shift at FF,
-# and u_bank1/verdict_valid, on the same net, 35.6 ps. each gets a buffer of
-# its own at the pin, which adds its delay to the early arrival there, and
-# has 455 ps of the setup budget to spare in func.
-set budget_setup_pins {u_bank4/slot_port[1]}
-set budget_hold_pins {u_bank1/verdict_valid u_bank5/verdict_valid}
+#
+# this pass finds such pins itself. the figure of a bank input is its arrival
+# in the top's analysis, on the ECO stage's extracted parasitics, counted
+# from the clock at the copy's clk pin plus the bank's mean insertion in its
+# view: the latest at SS against the input's maximum, the earliest at FF
+# against its minimum, in func. on clean_run_3's ECO database these figures
+# lay 8.9 to 18.2 ps later than the flat table's func setup figures of the
+# same bank and pin group (152 groups, after the mend stage), and within
+# 3.5 ps of its shift hold figures either way. scan_in is left out, since
+# the flat table times its func figures through the scan multiplexers that
+# func holds closed (30 ps apart from this figure).
+#
+# each cell on the worst setup path into a pin within budget_setup_margin of
+# its maximum whose output slew is over budget_slew at SS gets the smallest
+# cell of its family with at least twice its drive (in a trial on the ECO
+# stage's database and parasitics, SDFHx2 took 23.8 ps off the arrival at
+# slot_port[1] and BUFx6f 21.5 ps). a pin within budget_hold_margin of its
+# minimum gets a buffer of its own at the pin, which adds its delay to the
+# early arrival there, where the late arrival leaves budget_hold_room to its
+# maximum.
+source $::env(FLOW_DIR)/gfd_top/clock_groups.tcl
+set budget_setup_margin 20.0
+set budget_hold_margin 15.0
+set budget_hold_room 60.0
+set budget_sdc [file join [file dirname $eco_sdc] gfd_bank.sdc]
+set budget_spef $build/eco_after.spef
+if {![file exists $budget_spef]} {
+  stage_fail "$budget_spef, the ECO stage's parasitics, is missing"
+}
+
+# the inputs' minimum and maximum by port name, from the bank's constraints
+proc bank_input_budgets {sdc} {
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set budgets {}
+  foreach {-> names min max} [regexp -all -inline -line \
+      {^\s*bank_inputs\s+\{?([^\}\d]+?)\}?\s+(\d+)\s+(\d+)\s*$} $text] {
+    lappend budgets [list $names $min $max]
+  }
+  if {[llength $budgets] == 0} {
+    stage_fail "$sdc gives no bank_inputs budgets"
+  }
+  return $budgets
+}
+
+proc input_budget {budgets port} {
+  foreach entry $budgets {
+    lassign $entry names min max
+    foreach name $names {
+      if {[string match $name $port]} {
+        return [list $min $max]
+      }
+    }
+  }
+  return {}
+}
+
+# latest or earliest arrival at a pin over both edges; with both corners
+# loaded the latest is the SS corner's and the earliest the FF corner's
+proc pin_arrival {pin side} {
+  set found {}
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_${side}_$edge]
+    if {$value eq "" || ![string is double $value] || abs($value) > 1e6} {
+      continue
+    }
+    if {$found eq {} || ($side eq "max" ? $value > $found : $value < $found)} {
+      set found $value
+    }
+  }
+  return $found
+}
+
+foreach corner {SS FF} {
+  read_spef -corner $corner $budget_spef
+}
+set ::SIGNOFF_MODE func
+read_constraints $eco_sdc
+set budgets [bank_input_budgets $budget_sdc]
+lassign [bank_clock $::env(BANK_LIB_SS)] - bank_mean_ss -
+lassign [bank_clock $::env(BANK_LIB_FF)] - bank_mean_ff -
+puts [format "budget: bank mean insertion %.1f ps at SS, %.1f ps at FF" $bank_mean_ss $bank_mean_ff]
+set budget_setup_pins {}
+set budget_hold_pins {}
+set budget_pins 0
+set banks [get_cells u_bank*]
+if {[llength $banks] != 8} {
+  stage_fail "found [llength $banks] bank copies, not 8"
+}
+foreach bank $banks {
+  set bank_name [get_full_name $bank]
+  set clock_pin [get_pins $bank_name/clk]
+  set clock_late [get_property $clock_pin arrival_max_rise]
+  set clock_early [get_property $clock_pin arrival_min_rise]
+  if {![string is double -strict $clock_late] || ![string is double -strict $clock_early]} {
+    stage_fail "clk does not reach $bank_name"
+  }
+  foreach pin [get_pins -of_objects $bank -filter "direction == input"] {
+    set port [get_property $pin lib_pin_name]
+    if {$port in {clk scan_en scan_mode} || [string match scan_in* $port]} {
+      continue
+    }
+    set budget [input_budget $budgets $port]
+    if {$budget eq {}} {
+      stage_fail "$budget_sdc gives $port no budget"
+    }
+    lassign $budget min max
+    set late [pin_arrival $pin max]
+    set early [pin_arrival $pin min]
+    if {$late eq {} || $early eq {}} {
+      stage_fail "[get_full_name $pin] is not timed"
+    }
+    incr budget_pins
+    set setup_margin [expr {$max - ($late - $clock_late - $bank_mean_ss)}]
+    set hold_margin [expr {$early - $clock_early - $bank_mean_ff - $min}]
+    if {$setup_margin < $budget_setup_margin} {
+      lappend budget_setup_pins [get_full_name $pin]
+      puts [format "budget: %s setup %.1f ps to its maximum of %d" [get_full_name $pin] $setup_margin $max]
+    }
+    if {$hold_margin < $budget_hold_margin} {
+      if {$setup_margin < $budget_hold_room} {
+        puts [format "budget: %s hold %.1f ps past its minimum of %d, but setup %.1f ps: no buffer" \
+          [get_full_name $pin] $hold_margin $min $setup_margin]
+      } else {
+        lappend budget_hold_pins [get_full_name $pin]
+        puts [format "budget: %s hold %.1f ps past its minimum of %d" [get_full_name $pin] $hold_margin $min]
+      }
+    }
+  }
+}
+puts "budget: [llength $budget_setup_pins] setup and [llength $budget_hold_pins] hold pins of $budget_pins"
 set budget_slew 100.0
 set budget_hold_cell BUFx2_ASAP7_75t_R
 set budget_changed {}
