@@ -256,19 +256,19 @@ foreach bank $banks {
       stage_fail "[get_full_name $pin] is not timed"
     }
     incr budget_pins
-    set setup_margin [expr {$max - ($late - $clock_late - $bank_mean_ss)}]
-    set hold_margin [expr {$early - $clock_early - $bank_mean_ff - $min}]
-    if {$setup_margin < $budget_setup_margin} {
+    set pin_setup_room [expr {$max - ($late - $clock_late - $bank_mean_ss)}]
+    set pin_hold_room [expr {$early - $clock_early - $bank_mean_ff - $min}]
+    if {$pin_setup_room < $budget_setup_margin} {
       lappend budget_setup_pins [get_full_name $pin]
-      puts [format "budget: %s setup %.1f ps to its maximum of %d" [get_full_name $pin] $setup_margin $max]
+      puts [format "budget: %s setup %.1f ps to its maximum of %d" [get_full_name $pin] $pin_setup_room $max]
     }
-    if {$hold_margin < $budget_hold_margin} {
-      if {$setup_margin < $budget_hold_room} {
+    if {$pin_hold_room < $budget_hold_margin} {
+      if {$pin_setup_room < $budget_hold_room} {
         puts [format "budget: %s hold %.1f ps past its minimum of %d, but setup %.1f ps: no buffer" \
-          [get_full_name $pin] $hold_margin $min $setup_margin]
+          [get_full_name $pin] $pin_hold_room $min $pin_setup_room]
       } else {
         lappend budget_hold_pins [get_full_name $pin]
-        puts [format "budget: %s hold %.1f ps past its minimum of %d" [get_full_name $pin] $hold_margin $min]
+        puts [format "budget: %s hold %.1f ps past its minimum of %d" [get_full_name $pin] $pin_hold_room $min]
       }
     }
   }
