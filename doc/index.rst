@@ -12,4 +12,5 @@ of a hardened bank partition.
    interface
    integration
    design_review
+   release
    models
