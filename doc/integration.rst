@@ -9,15 +9,15 @@ corner. The core clock ``clk`` runs at 1.0 GHz and the APB clock ``pclk`` at
 100 MHz, asynchronous to it. The ports and their rules are given in the
 interface specification, which this document does not repeat.
 
-Every measured figure names the run it came from. ``clean_run_3`` is the
-run record of the latest build of both levels, started on an empty build
-folder, and every figure below was measured on its final databases at
-commit fdf655a, their sign-off runs and own checks, or the hand-off views
-that ``make views`` wrote from those databases. Both levels are signed off. On those
-databases the flat budget table missed two bank pins, by 1.6 and 0.7 ps.
-At commit d15217b the mend stage's bank port budget pass closes both, with
-two buffers and two stronger cells in the spine, and the run record gives
-the figures after it.
+Every measured figure names the run it came from. Every figure below was
+measured on the final databases of run record ``clean_run_3`` at commit
+fdf655a, their sign-off runs and own checks, or the hand-off views that
+``make views`` wrote from those databases. On those databases the flat
+budget table missed two bank pins, by 1.6 and 0.7 ps; the mend stage's
+bank port budget pass closes such pins, and the run record gives the
+figures after it. Release 1.0 comes from a later run, ``clean_run_4``, whose
+main figures are in the release notes; the notes here were not measured
+again on its databases.
 
 Outline
 -------

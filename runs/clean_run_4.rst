@@ -140,5 +140,87 @@ followed. The own checks of ``make signoff`` so far::
     BENCH PASS
     FOURSTATE PASS: 2297 clk cycles checked, 23 requests, 4 probe messages, 26 APB transfers; build 1.6 s, run 27.3 s
 
-The top's sign-off run, its release run and flat timing were still running
-when this section was written.
+The final report gives setup +21.1 ps at SS and hold +9.2 ps at FF, 57,198
+cells, 8.0% of them SLVT, and hold buffers 1.92% of the cell area (``make
+top-final``, run by hand afterwards, since ``make signoff`` does not call
+it; it found the final database built and wrote only the reports).
+
+The top's sign-off run, beside the own checks::
+
+    PASS  clocks       16 of 16 items passed, 4101 s
+    PASS  drc          3 of 3 items passed, 5707 s
+            note: the deck ran on 377 of the die's 1885 windows; --seed draws others
+    figures: ... synth_cells=48201 die_area_um2=1.8053e+05 core_area_um2=1.7837e+05 cell_area_um2=9668.6 wire_length_um=8.7411e+05 power_mw=221.45 period_ns=1 setup_slack_ns=0.021061 hold_slack_ns=0.009205 timed_endpoints=59284 exceptions=8 excepted_endpoints=360 max_delays_ns=1
+    SIGNOFF PASS gfd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its items: clock-pin slew 49.0 ps at TT (``u_probe_merge.g_context[4]``),
+port skew 24.1 ps on ``clk`` at SS (limit 50) and 9.0 ps on ``pclk``, IR
+drop 1.561% on VDD (at ``u_bank7``) and 1.221% on VSS (at ``u_bank0``),
+against 2%. The bank's sign-off run was started once more by the last
+``make signoff`` and gave the figures above again (``SIGNOFF PASS
+gfd_bank: 28 passed``); its items: port skew 20.0 ps, clock-pin slew 51.5
+ps, IR drop 0.258% on VDD and 0.296% on VSS.
+
+The top's release run (``signoff run signoff/gfd_top.toml --release -j 6
+--out build/signoff/release_gfd_top``), started beside the run above once
+the GDS was written::
+
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS gfd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The last line of ``make signoff``::
+
+    signoff: views=pass scan=pass reset-apb=pass fourstate=pass flat=pass clock-tree=pass targets=pass gfd_bank=pass gfd_top=pass
+
+Flat timing, both netlists with their parasitics, every bank copy:
+
+==========================  =========  =========  =========  =========
+Figure (ps)                 func SS    shift SS   func FF    shift FF
+==========================  =========  =========  =========  =========
+setup inside the top        +18.9      +410.5     +172.2     +591.7
+setup inside the banks      +19.1      +9,019.1   +420.4     +9,420.4
+setup top to bank           +40.5      +5,336.7   +461.8     +5,575.8
+setup bank to top           +121.4     +5,344.2   +428.1     +5,555.2
+hold inside the top         +26.6      +26.6      +9.2       +9.2
+hold inside the banks       +24.8      +24.8      +3.6       +3.6
+hold top to bank            +88.4      +102.6     +22.8      +22.8
+hold bank to top            +59.8      +59.8      +33.3      +33.3
+==========================  =========  =========  =========  =========
+
+The flat budget table passes (``BUDGETS PASS``). Its smallest margins are
+shift holds at FF against budgets of 0 ps: ``u_bank0/evict_credit`` 10.6 ps
+(the pin that the pass had found at -1.5 ps), ``u_bank5/evict_credit`` 15.7,
+``u_bank0/inject_valid`` 16.1 and ``u_bank0/slot_valid`` 16.3. The smallest
+setup margin is 24.8 ps, ``u_bank7/fill_way`` in shift, an output; the
+``slot_port`` inputs keep 39.1 ps at least (``u_bank4``, func).
+
+The clock-tree script gives 547.6 ps of insertion at SS, to
+``u_bank5/g_way[2].u_way.u_sram.u_macro/clk``, and 385.0 ps at FF, with a
+skew of 85.5 ps at SS and 65.5 ps at FF (limits 600 and 100). The target
+scripts pass: hold buffers 5.77% of the bank's cell area and 1.92% of the
+top's, SLVT 5.6% and 8.0% of the cells, bank utilization 53.80% placed,
+widest channel 8.730 um, latency 12 cycles at most in every bank.
+
+.. image:: img/clean_run_4_top.png
+
+The picture is the routed top (``make top-picture``), scaled to 1,200
+pixels wide.
+
+What this run does not show
+---------------------------
+
+- It is not one uninterrupted ``make signoff``: it was started three times
+  on one build folder, as given at the top. Each later start found the
+  finished stages' inputs unchanged by content.
+- The bank's database differs from clean_run_3's from the clock-tree stage
+  on, with the same inputs (one more mirrored cell in legalization), so the
+  flow does not repeat to the byte at that stage.
+- The budget pass's figure was compared with the flat table on one
+  database (clean_run_3's). In this run its seven buffered pins came out
+  at 10.6 ps or more in the flat table, and no pin it left alone came out
+  under 15.7 ps.
+- The top's release run read ``runs/signoff.csv`` as the run with
+  ``--record`` had left it; which of the two writes of the top's rows it
+  compared with was not recorded.
+- The views' manifests name commit 2c7e012 and a dirty work tree: the
+  bank's run with ``--record`` had rewritten ``runs/signoff.csv`` by then.

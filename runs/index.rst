@@ -37,6 +37,8 @@ clean-3-top       top      2fba097   ECO, stopped    +3.6       0              -
 clean-3-top-b     top      b2a7463   GDS, sign-off   +16.3      0              +8.6    0         0      57,187 cells     clean_run_3
 clean-3-top-c     top      fdf655a   GDS, sign-off   +16.3      0              +8.5    0         0      57,189 cells     clean_run_3
 clean-3-top-d     top      d15217b   GDS, sign-off   +16.3      0              +8.5    0         0      57,191 cells     clean_run_3
+clean-4-bank      bank     d15217b   GDS, sign-off   +10.5      0              +5.0    0         0      27,274 cells     clean_run_4
+clean-4-top       top      2c7e012   GDS, sign-off   +21.1      0              +9.2    0         0      57,198 cells     clean_run_4
 ================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
 
 Each record is the file of its name in this folder.

@@ -10,18 +10,18 @@ gfd_bank,bench_latency_bank7_cycles,12
 gfd_bank,bench_latency_cycles,12
 gfd_bank,bench_random_requests_per_kcycle,2638
 gfd_bank,bench_requests_per_kcycle,4000
-gfd_bank,cell_area_um2,4332.07
+gfd_bank,cell_area_um2,4332.55
 gfd_bank,core_area_um2,16485.8
 gfd_bank,die_area_um2,17052
 gfd_bank,excepted_endpoints,0
 gfd_bank,exceptions,2
-gfd_bank,hold_slack_ns,0.005013
+gfd_bank,hold_slack_ns,0.005004
 gfd_bank,period_ns,1
-gfd_bank,power_mw,25.1966
-gfd_bank,setup_slack_ns,0.010607
+gfd_bank,power_mw,25.195
+gfd_bank,setup_slack_ns,0.010505
 gfd_bank,synth_cells,23134
 gfd_bank,timed_endpoints,24142
-gfd_bank,wire_length_um,183230
+gfd_bank,wire_length_um,183306
 gfd_top,bench_latency_bank0_cycles,12
 gfd_top,bench_latency_bank1_cycles,12
 gfd_top,bench_latency_bank2_cycles,12
@@ -33,16 +33,16 @@ gfd_top,bench_latency_bank7_cycles,12
 gfd_top,bench_latency_cycles,12
 gfd_top,bench_random_requests_per_kcycle,2638
 gfd_top,bench_requests_per_kcycle,4000
-gfd_top,cell_area_um2,9663.13
+gfd_top,cell_area_um2,9668.6
 gfd_top,core_area_um2,178367
 gfd_top,die_area_um2,180527
 gfd_top,excepted_endpoints,360
 gfd_top,exceptions,8
-gfd_top,hold_slack_ns,0.008545
+gfd_top,hold_slack_ns,0.009205
 gfd_top,max_delays_ns,1
 gfd_top,period_ns,1
-gfd_top,power_mw,221.535
-gfd_top,setup_slack_ns,0.016299
+gfd_top,power_mw,221.446
+gfd_top,setup_slack_ns,0.021061
 gfd_top,synth_cells,48201
-gfd_top,timed_endpoints,59282
-gfd_top,wire_length_um,875382
+gfd_top,timed_endpoints,59284
+gfd_top,wire_length_um,874111

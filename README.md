@@ -14,38 +14,38 @@ copies of one hardened partition, `gfd_bank` (`u_bank0` to `u_bank7`). Each
 bank serves four hosts with a 256x128 grant SRAM and five 256x64 directory
 ways.
 
-![The routed top](runs/img/clean_run_3_budgets.png)
+![The routed top, record clean_run_4](runs/img/clean_run_4_top.png)
 
 ## Targets
 
-Rows marked clean-3 come from the third run on an empty build folder,
-record clean_run_3: the bank at commit 2fba097, the top's stages to
-detailed route at 2fba097, and its ECO stage, its mend stage, the stages
-after it, both sign-off runs and the own checks at d15217b (the ECO stage's
-database is byte-identical to the one it wrote at 73797dc). Both levels are
-signed off (SIGNOFF PASS), and every own check passes. Rows marked
-clean-2 come from record clean_run_2 (commit cb9eba6), clean-1 from
-clean_run_1 (b886481).
+Rows marked clean-4 come from record clean_run_4: one `make
+signoff TOP_THREADS=8 SIGNOFF_ARGS=--record` started on an empty build folder
+at d15217b, stopped by the end of a working session during the top's
+detailed route, and started again on the same build folder; the mend stage
+and everything after it ran at 2c7e012, and every stage that ran earlier
+has inputs of the same content at 2c7e012 (the record gives each step).
+Both levels are signed off (SIGNOFF PASS), and every own check passes.
+Rows marked clean-3 come from record clean_run_3, clean-1 from clean_run_1.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +10.6 ps, top +16.3 ps (sign-off); flat +15.7 ps inside the banks, +16.3 ps inside the top, top to bank +64.2 ps, bank to top +105.0 ps; every bank pin of the eight copies within the bank's port budgets (flat budget table, smallest margin 1.8 ps) | clean-3 |
-| Hold at SS and FF | met | bank +5.0 ps, top +8.5 ps at FF in both modes (sign-off); flat +3.8 ps at FF inside the banks | clean-3 |
+| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +10.5 ps, top +21.1 ps (sign-off); flat +19.1 ps inside the banks, +18.9 ps inside the top, top to bank +40.5 ps, bank to top +121.4 ps; every bank pin of the eight copies within the bank's port budgets (flat budget table, smallest margin 10.6 ps) | clean-4 |
+| Hold at SS and FF | met | bank +5.0 ps, top +9.2 ps at FF in both modes (sign-off); flat +3.6 ps at FF inside the banks | clean-4 |
 | Latency to result or invalidation | at most 12 cycles | 10 to a result and 12 to a back-invalidation in every bank (per-bank table in the plan) | bench latency run |
 | Throughput, sustained workload | 4000 requests a kilocycle | 4000; 3217 with banks drawn at random (no target) | bench workload runs |
-| Clock insertion delay | at most 600 ps | 548.9 ps at SS, 386.6 ps at FF, flat, latest edge without derates (clock-tree script) | clean-3 |
-| Clock skew across the domain | at most 100 ps | 85.3 ps at SS, 67.6 ps at FF, flat (clock-tree script) | clean-3 |
-| Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 20.1 ps; top 16.4 ps on `clk` (sign-off) | clean-3 |
-| Clock-pin slew | 60 ps at TT | bank 54.0 ps; top 53.6 ps (sign-off) | clean-3 |
-| SLVT share | at most 25% of cells | bank 5.6%; top 7.9% | clean-3 |
-| Hold-buffer share | under 10% of cell area | bank 5.74%; top 1.91% | clean-3 |
-| Partition utilization | 54% | 53.8% placed, 56.5% final | clean-3 |
-| Outline | bank at most 17,100 um2, top at most 183,400 um2 | bank 17,052 um2; top 180,527 um2 (sign-off) | clean-3 |
-| Channels between partitions | at most 12 um | 8.7 um | clean-3 |
+| Clock insertion delay | at most 600 ps | 547.6 ps at SS, 385.0 ps at FF, flat, latest edge without derates (clock-tree script) | clean-4 |
+| Clock skew across the domain | at most 100 ps | 85.5 ps at SS, 65.5 ps at FF, flat (clock-tree script) | clean-4 |
+| Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 20.0 ps; top 24.1 ps on `clk` (sign-off, SS) | clean-4 |
+| Clock-pin slew | 60 ps at TT | bank 51.5 ps; top 49.0 ps (sign-off) | clean-4 |
+| SLVT share | at most 25% of cells | bank 5.6%; top 8.0% | clean-4 |
+| Hold-buffer share | under 10% of cell area | bank 5.77%; top 1.92% | clean-4 |
+| Partition utilization | 54% | 53.8% placed, 56.5% final | clean-4 |
+| Outline | bank at most 17,100 um2, top at most 183,400 um2 | bank 17,052 um2; top 180,527 um2 (640.44 x 281.88 um; sign-off) | clean-4 |
+| Channels between partitions | at most 12 um | 8.7 um | clean-4 |
 | Layers | bank M1-M6, top M7, M8-M9 power | bank routed on M2-M6; top on M2-M7, grid M5-M9 | clean-1 |
-| IR drop | 3% a rail (1% bank, 2% top) | bank 0.30%; top 1.56% on VDD, 1.22% on VSS (sign-off); sum 1.86% | clean-3 |
-| Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis), 27,261 at final | clean-3 |
-| Top size | about 17,000 cells (estimate) | 48,201 cells in synthesis (47,994 before the reset fix), to which the plan is corrected (the stores are listed there); 57,191 at final | clean-3 |
+| IR drop | 3% a rail (1% bank, 2% top) | bank 0.26% on VDD, 0.30% on VSS; top 1.56% on VDD, 1.22% on VSS (sign-off); sum 1.86% | clean-4 |
+| Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis), 27,274 at final | clean-4 |
+| Top size | about 17,000 cells (estimate) | 48,201 cells in synthesis (47,994 before the reset fix), to which the plan is corrected (the stores are listed there); 57,198 at final | clean-4 |
 
 Latency to each bank, in cycles from the fabric port register to the
 result port register and to the invalidation port register, from the bench's
@@ -71,20 +71,23 @@ have no target.
 
 ## Status
 
-Record clean_run_3 gives SIGNOFF PASS for gfd_bank and SIGNOFF PASS for
-gfd_top at commit d15217b, and every step of `make signoff` passes there
-(views, scan shift, APB reset, four-state, flat timing with the flat budget
-table, clock tree, targets, both sign-off runs). The mend stage's bank port
-budget pass took the two pins that the flat budget table had failed to
-589.1 ps against 660.0 ps and 51.0 ps against 30.0 ps.
+Release 1.0 is tagged `v1.0` on the commit that brings record clean_run_4,
+the run log of one `make signoff` started on an empty build folder (see
+Targets for the commits it ran at). Both levels are signed off: SIGNOFF
+PASS gfd_bank (28 checks) and SIGNOFF PASS gfd_top (29) in the run with
+`--record`, and the release bars pass in runs of their own (`signoff run
+signoff/NAME.toml --release`: gfd_bank 29, gfd_top 30, record comparison
+included). Every step of `make signoff` passes on the same databases (views,
+scan shift, APB reset, four-state, flat timing with the flat budget table,
+clock tree, targets). `doc/release.rst` lists what is signed off, the
+release's limits and how to rebuild it.
 
-The run was not one `make signoff` from start to end: the top's ECO stage
-stopped in pin access in all three attempts, and the build folder was
-continued from that stage three times (73797dc, fdf655a, d15217b); the
-record gives each step. On this machine a whole clean run takes longer than
-one working session. A run from an empty build folder at d15217b has been
-started and has not finished. Release 1.0 has not been made: it waits for
-that run and the release runs of the sign-off command.
+The run was not one uninterrupted command: the end of a working session
+stopped it in the top's detailed route, and its mend stage failed once on a
+fault of the new budget pass, corrected at 2c7e012, after which the run was
+started again on the same build folder. A whole run takes longer than one
+working session on this machine (the bank's detailed route alone took 151
+minutes).
 
 An APB reset alone is handled as the interface specification requires only
 while `clk` runs above about 850 MHz with `pclk` at 100 MHz (`make
@@ -97,10 +100,10 @@ reference model and its trace check, the RTL of both levels, the
 self-checking bench (twelve sign-off runs pass, mutants and coverage in CI),
 the per-bank latency table, the four-state run, the constraints of both
 modes, the bank's flow to GDS with its ECO stage, the top's flow to GDS with
-its ECO and mend stages, and the hand-off views of both levels
-(`make views`).
+its ECO and mend stages, the hand-off views of both levels
+(`make views`), one `make signoff` from an empty build folder (clean_run_4),
+and release 1.0.
 
-Open: one `make signoff` from an empty build folder, and release 1.0.
 `signoff/pending` is empty, since nothing fails.
 
 ## RTL freeze
