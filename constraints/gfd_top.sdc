@@ -127,17 +127,17 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[19]}]
 # clock crossings
 # clk and pclk are asynchronous. Each path from pclk to clk is the APB side's
 # request into its two-flop synchronizer, or the address, write data and
-# direction that the request qualifies. Those words are held steady while the
-# request is pending and are taken only after two clk cycles of
-# synchronization, so 1 ns bounds the request's path and keeps the words
-# settled well before they are used.
+# direction that the request qualifies. Those words change only while the
+# request is low and the core's copy of it is seen low, and the core takes them
+# only after two clk cycles of synchronization, so 1 ns bounds the request's
+# path and keeps the words settled well before they are used.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # the edges of two asynchronous clocks have no fixed relation, so no hold check applies
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# each path from clk to pclk is the core side's acknowledge or out-of-reset
-# flag into the APB side's synchronizer, or the read data and error flag that
-# the acknowledge qualifies and that stay unchanged until the request is
-# withdrawn. The same 1 ns bounds them.
+# each path from clk to pclk is the core side's acknowledge, copy of the
+# request or out-of-reset flag into the APB side's synchronizer, or the read
+# data and error flag that the acknowledge qualifies and that stay unchanged
+# until the core has seen the request withdrawn. The same 1 ns bounds them.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # no fixed edge relation here either
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

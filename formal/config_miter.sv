@@ -80,6 +80,7 @@ module gfd_config_miter #(
   logic        request_write [2];
   logic [31:0] request_wdata [2];
   logic        core_ack      [2];
+  logic        core_seen     [2];
   logic        core_up       [2];
   logic [31:0] core_rdata    [2];
   logic        core_error    [2];
@@ -117,6 +118,7 @@ module gfd_config_miter #(
       .request_write (request_write[copy]),
       .request_wdata (request_wdata[copy]),
       .core_ack      (core_ack[copy]),
+      .core_seen     (core_seen[copy]),
       .core_up       (core_up[copy]),
       .core_rdata    (core_rdata[copy]),
       .core_error    (core_error[copy])
@@ -131,6 +133,7 @@ module gfd_config_miter #(
     .request_write     (request_write[copy]), \
     .request_wdata     (request_wdata[copy]), \
     .core_ack          (core_ack[copy]), \
+    .core_seen         (core_seen[copy]), \
     .core_up           (core_up[copy]), \
     .core_rdata        (core_rdata[copy]), \
     .core_error        (core_error[copy]), \

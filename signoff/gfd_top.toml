@@ -55,20 +55,20 @@ reason = "the registers are 32-bit words, and the interface specification ignore
 # apb handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["request", "core_ack", "core_up"]
-reason = "four-phase handshake: the APB side's request enters u_config.u_request_sync, and the core's acknowledge and out-of-reset flag enter u_apb.u_sync"
+from = ["request", "core_ack", "core_seen", "core_up"]
+reason = "four-phase handshake: the APB side's request enters u_config.u_request_sync, and the core's acknowledge, its registered copy of the synchronized request and its out-of-reset flag enter u_apb.u_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["request_addr", "request_write", "request_wdata"]
 gated_by = ["u_config.request_sync"]
-reason = "address, direction and write data are loaded only while no request is pending and stay unchanged until the core has seen the request withdrawn"
+reason = "address, direction and write data are loaded only while the request is low and u_apb.seen_sync and u_apb.ack_sync are low, so they stay unchanged from before the request rises until the core's copy of the request is seen low again, and an APB reset does not withdraw a request that the core has not yet seen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["core_rdata", "core_error"]
 gated_by = ["u_apb.ack_sync"]
-reason = "read data and error flag change only together with the acknowledge and hold until the request is withdrawn, and the APB side takes them only behind the synchronized acknowledge"
+reason = "read data and error flag are written only in the cycle the acknowledge rises or while it is low, and hold until the core has seen the request withdrawn; the core never raises the acknowledge in a cycle that sees the request low, and the APB side takes them only behind the synchronized acknowledge of a request it raised and has not withdrawn"
 
 [[inserted]]
 hold = { scan_en = 0 }

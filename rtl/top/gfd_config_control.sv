@@ -9,6 +9,7 @@ module gfd_config_control #(
   input  logic        request_write,
   input  logic [31:0] request_wdata,
   output logic        core_ack,
+  output logic        core_seen,
   output logic        core_up,
   output logic [31:0] core_rdata,
   output logic        core_error,
@@ -48,6 +49,7 @@ module gfd_config_control #(
     DRAIN,
     APPLY,
     READ,
+    DISCARD,
     ACK
   } state_t;
 
@@ -124,6 +126,16 @@ module gfd_config_control #(
     end
   end
 
+  // The APB side reads this copy of the synchronized request to tell that a request it raised, or
+  // withdrew, has reached the core. core_ack never rises in a cycle that sees the request low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_seen <= 1'b0;
+    end else begin
+      core_seen <= request_sync;
+    end
+  end
+
   // The answer (core_rdata, core_error) has no reset. The APB side samples it while its
   // synchronized copy of core_ack is high, and that copy stays high for up to two pclk edges after
   // a core reset clears core_ack: a reset that cleared the answer as well would let such a
@@ -187,11 +199,24 @@ module gfd_config_control #(
             end
           end
         end
+        // A read whose request falls is not answered, and its word is waited out in DISCARD, so
+        // that it cannot answer a later read.
         READ: begin
           if (table_rdata_valid) begin
-            core_rdata <= table_rdata;
-            core_ack   <= 1'b1;
-            state      <= ACK;
+            if (request_sync) begin
+              core_rdata <= table_rdata;
+              core_ack   <= 1'b1;
+              state      <= ACK;
+            end else begin
+              state <= IDLE;
+            end
+          end else if (!request_sync) begin
+            state <= DISCARD;
+          end
+        end
+        DISCARD: begin
+          if (table_rdata_valid) begin
+            state <= IDLE;
           end
         end
         default: begin

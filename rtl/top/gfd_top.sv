@@ -242,6 +242,7 @@ module gfd_top (
   logic        request_write;
   logic [31:0] request_wdata;
   logic        core_ack;
+  logic        core_seen;
   logic        core_up;
   logic [31:0] core_rdata;
   logic        core_error;
@@ -1135,6 +1136,7 @@ module gfd_top (
     .request_write (request_write),
     .request_wdata (request_wdata),
     .core_ack      (core_ack),
+    .core_seen     (core_seen),
     .core_up       (core_up),
     .core_rdata    (core_rdata),
     .core_error    (core_error)
@@ -1148,6 +1150,7 @@ module gfd_top (
     .request_write     (request_write),
     .request_wdata     (request_wdata),
     .core_ack          (core_ack),
+    .core_seen         (core_seen),
     .core_up           (core_up),
     .core_rdata        (core_rdata),
     .core_error        (core_error),
