@@ -79,7 +79,6 @@ BENCH_ARGS_workload              := +test=workload
 BENCH_ARGS_workload_random_banks := +test=workload +banks=random
 BENCH_ARGS_random                := +test=random
 BENCH_ARGS_core_reset_apb        := +test=core_reset_apb
-BENCH_ARGS_apb_reset_sweep       := +test=apb_reset_sweep
 BENCH_THROUGHPUT := workload workload_random_banks random
 
 bench_command = $(TRACE_TOP) $(BENCH_ARGS_$(1)) +verilator+seed+$(BENCH_SEED) +period_ns=$(TRACE_PERIOD)
@@ -147,13 +146,44 @@ bench-reset-apb: $(STAMPS)/bench_runs.sha
 	echo "$${verdict:-no BENCH line}"; \
 	[ "$$verdict" = "BENCH PASS" ]
 
-# APB resets alone swept across grant-table reads
-bench-reset-apb-alone: $(STAMPS)/bench_runs.sha
-	@mkdir -p $(BENCH_DIR)
-	@echo "bench: $(call bench_command,apb_reset_sweep)"
-	@$(TRACE_BENCH) $(BENCH_ARGS_apb_reset_sweep) +verilator+seed+$(BENCH_SEED) +period_ns=$(TRACE_PERIOD) \
-	  > $(BENCH_DIR)/apb_reset_sweep.log 2>&1; \
-	verdict=$$(grep '^BENCH ' $(BENCH_DIR)/apb_reset_sweep.log | tail -n 1); \
-	grep -m 5 '^ERROR' $(BENCH_DIR)/apb_reset_sweep.log; \
-	echo "$${verdict:-no BENCH line}"; \
-	[ "$$verdict" = "BENCH PASS" ]
+# APB resets alone swept across grant-table reads and the core's drain
+# Each run at each clk period has its own log. The bench is built once and
+# +period_ns sets clk, with pclk at 10 ns. The runs go four at a time.
+BENCH_RESET_PERIODS ?= 1 1.25 2 5 10
+BENCH_RESET_RUNS    := apb_reset_drain apb_reset_sweep
+BENCH_RESET_DIR     := $(BENCH_DIR)/apb_reset
+BENCH_RESET_CASES   := $(foreach run,$(BENCH_RESET_RUNS),$(foreach period,$(BENCH_RESET_PERIODS),$(run)-$(period)))
+
+reset_run    = $(firstword $(subst -, ,$(1)))
+reset_period = $(lastword $(subst -, ,$(1)))
+
+.PHONY: bench-reset-apb-alone-runs
+
+$(STAMPS)/bench_reset_runs.sha: $(TRACE_BENCH) FORCE
+	@$(STAMP) $@ --var "SEED=$(BENCH_SEED)" $(STAMPS)/trace_bench.sha
+
+# a verdict file holds: bench exit status, last BENCH line
+$(BENCH_RESET_DIR)/%.verdict: $(STAMPS)/bench_reset_runs.sha
+	@mkdir -p $(BENCH_RESET_DIR)
+	@echo "bench: $(TRACE_TOP) +test=$(call reset_run,$*) +verilator+seed+$(BENCH_SEED) +period_ns=$(call reset_period,$*)"
+	@$(TRACE_BENCH) +test=$(call reset_run,$*) +verilator+seed+$(BENCH_SEED) +period_ns=$(call reset_period,$*) \
+	  > $(BENCH_RESET_DIR)/$*.log 2>&1; bench=$$?; \
+	verdict=$$(grep '^BENCH ' $(BENCH_RESET_DIR)/$*.log | tail -n 1); \
+	printf '%s\n' "$$bench" "$${verdict:-no BENCH line}" > $@.tmp
+	@mv $@.tmp $@
+
+bench-reset-apb-alone-runs: $(BENCH_RESET_CASES:%=$(BENCH_RESET_DIR)/%.verdict)
+
+bench-reset-apb-alone: $(TRACE_BENCH)
+	@$(MAKE) --no-print-directory -j $(TRACE_THREADS) bench-reset-apb-alone-runs
+	@failed=0; \
+	for case in $(BENCH_RESET_CASES); do \
+	  { read bench; read verdict; } < $(BENCH_RESET_DIR)/$$case.verdict; \
+	  printf '%-16s clk %-5s ns  %s\n' "$${case%-*}" "$${case##*-}" "$$verdict"; \
+	  if [ "$$bench" != 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
+	    failed=$$((failed + 1)); \
+	    grep -m 3 '^ERROR' $(BENCH_RESET_DIR)/$$case.log | sed 's/^/    /'; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bench-reset-apb-alone: $$failed of $(words $(BENCH_RESET_CASES)) runs failed, logs in $(BENCH_RESET_DIR)"; exit 1; fi; \
+	echo "bench-reset-apb-alone: all $(words $(BENCH_RESET_CASES)) runs passed"

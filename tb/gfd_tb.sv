@@ -1735,19 +1735,10 @@ module gfd_tb;
 
   int sweep_steps = 0;
 
-  // One step of the sweep. Result port 0 is held until its credits are used, so that the core's
-  // drain waits on port 0 and the transfer enters the core when the port is released. The APB
-  // reset acts only at pclk edges, so the release time, not the reset, is moved in clk steps to
-  // place the reset at every point of the core's work.
-  task automatic apb_reset_step(gfd_apb_op op, realtime release_delay, realtime reset_delay);
+  // Result port 0 is held until its credits are used and its port stage is full, so that the
+  // core's drain before a register access waits on port 0.
+  task automatic hold_result_port0();
     mix_t m = default_mix();
-    bit [15:0] next_address = (sweep_steps % 2) ? REG_INFO : 16'h0040;
-    bit [31:0] old_value = sb.model.read_register(op.address);
-    realtime rise;
-    longint accepted_before;
-    string what;
-    gfd_apb_op next;
-    gfd_apb_op back;
     m.bank_per_port = 1;
     m.port_sets = 1;
     m.sets = 32;
@@ -1759,6 +1750,31 @@ module gfd_tb;
     stall_traffic(0, 16);
     sb.result_hold[0] = 1;
     cycles(40);
+  endtask
+
+  // The request to the core rises at the first pclk edge after apb_sel and falls at the third edge
+  // after the APB reset asserts. This gives the number of pclk edges by which the reset waits,
+  // so that the earliest release of result port 0 (lead_cycles clk cycles ahead of the fall)
+  // still comes after the request rose.
+  function automatic int reset_lead(int lead_cycles);
+    int edges = 0;
+    while ((edges + 3) * PCLK_PERIOD - lead_cycles * period < PCLK_PERIOD - 1ps)
+      edges++;
+    return edges;
+  endfunction
+
+  // One step of the sweep. The transfer enters the core when result port 0 is released. The APB
+  // reset acts only at pclk edges, so the release time, not the reset, is moved in clk steps to
+  // place the reset at every point of the core's work.
+  task automatic apb_reset_step(gfd_apb_op op, realtime release_delay, realtime reset_delay);
+    bit [15:0] next_address = (sweep_steps % 2) ? REG_INFO : 16'h0040;
+    bit [31:0] old_value = sb.model.read_register(op.address);
+    realtime rise;
+    longint accepted_before;
+    string what;
+    gfd_apb_op next;
+    gfd_apb_op back;
+    hold_result_port0();
 
     op.record_only = 1;
     sb.apb_queue.push_back(op);
@@ -1824,28 +1840,187 @@ module gfd_tb;
     return op;
   endfunction
 
+  // With clk at 1 ns the reset falls 2.5 or 7.5 ns after apb_sel rises and spans two or three pclk
+  // edges. Either withdraws the request at the third edge, 30 ns after apb_sel rises, while the
+  // release of result port 0 and with it the grant-table read is moved across that point in clk
+  // steps. With a slower clk the reset waits more pclk edges, so that the core still sees the
+  // request for the 20 clk cycles ahead of its withdrawal that the sweep needs.
   task automatic test_apb_reset_sweep();
+    int lead = reset_lead(20);
+    realtime fall = (lead + 3) * PCLK_PERIOD;
+    realtime reset_delay = lead * PCLK_PERIOD + 2.5ns;
+    int whole_steps = int'($ceil((40ns + 30 * period) / 5ns));
     bring_up();
+    note($sformatf("clk %0.2f ns: the reset waits %0d pclk edges, the request falls %0.1f ns after apb_sel rises",
+                   period / 1ns, lead, fall / 1ns));
 
-    // A reset that falls 2.5 ns after apb_sel rises spans two pclk edges, and one at 7.5 ns spans
-    // three. Either withdraws the request at the third edge, 30 ns after apb_sel rises, while the
-    // grant-table read is moved across that point in clk steps.
     for (int pulse = 0; pulse < 2; pulse++)
       for (int step = 0; step < 31; step++)
-        apb_reset_step(new_transfer(0, reg_grant(step % BANKS, 16, step % 2)), (40 - step) * 1ns, 2.5ns + pulse * 5ns);
+        apb_reset_step(new_transfer(0, reg_grant(step % BANKS, 16, step % 2)), fall + (10 - step) * period,
+                       reset_delay + pulse * 5ns);
 
     // the reset moved across a whole grant-table read
-    for (int step = 0; step < 14; step++)
+    for (int step = 0; step < whole_steps; step++)
       apb_reset_step(new_transfer(0, reg_grant(step % BANKS, 16, step % 2)), 0ns, 2.5ns + step * 5ns);
 
     // INFO reads, grant writes and reads of an unlisted address
     for (int step = 0; step < 11; step++) begin
-      apb_reset_step(new_transfer(0, REG_INFO), (40 - 3 * step) * 1ns, 2.5ns);
-      apb_reset_step(new_transfer(1, reg_grant(6, 77, 2), {1'b1, 31'($urandom)}), (40 - 3 * step) * 1ns, 2.5ns);
-      apb_reset_step(new_transfer(0, 16'h0040), (40 - 3 * step) * 1ns, 2.5ns);
+      realtime release_delay = fall + (10 - 3 * step) * period;
+      apb_reset_step(new_transfer(0, REG_INFO), release_delay, reset_delay);
+      apb_reset_step(new_transfer(1, reg_grant(6, 77, 2), {1'b1, 31'($urandom)}), release_delay, reset_delay);
+      apb_reset_step(new_transfer(0, 16'h0040), release_delay, reset_delay);
     end
 
     note($sformatf("%0d steps", sweep_steps));
+    finish_run();
+  endtask
+
+  // grant words of rows 0x76 and 0x77, a different value in every word
+  function automatic bit [31:0] row_pattern(int bank, bit [7:0] row, int word);
+    return {8'h5a, row ^ 8'h76, 8'(bank), 8'(word)};
+  endfunction
+
+  int drain_steps = 0;
+  int drain_held = 0;
+  int drain_withdrawn = 0;
+
+  function automatic void judge_after_drop(gfd_apb_op op, bit [31:0] dropped_data, string what);
+    bit listed = sb.model.register_kind(op.address) != 0;
+    bit [31:0] expected = sb.model.read_register(op.address);
+    if (op.dropped || !op.done)
+      fail({what, ": did not complete"}, "transfer after an APB reset did not complete");
+    else if (!op.slverr && op.rdata == dropped_data && (!listed || expected != dropped_data))
+      fail($sformatf("%s: completed with %08h, the answer of the dropped read", what, op.rdata),
+           "transfer after an APB reset completed with the dropped read's answer");
+    else if (!listed && !op.slverr)
+      fail($sformatf("%s: unlisted address completed without apb_slverr (read data %08h)", what, op.rdata),
+           "unlisted address without apb_slverr after an APB reset");
+    else if (!listed && op.rdata != 0)
+      fail($sformatf("%s: unlisted address completed with read data %08h, not zero", what, op.rdata),
+           "unlisted address with read data after an APB reset");
+    else if (listed && op.slverr)
+      fail({what, ": completed with apb_slverr"}, "apb_slverr on a listed address after an APB reset");
+    else if (listed && op.rdata != expected)
+      fail($sformatf("%s: read %08h, expected %08h", what, op.rdata, expected), "wrong read data after an APB reset");
+  endfunction
+
+  // One step of the drain sweep. A read of row 0x77 waits in the core's drain on result port 0,
+  // which is released position clk cycles after the pclk edge at which the APB reset withdraws the
+  // request. The next transfer is presented in the first pclk cycle after presetn rises, and the
+  // dropped read's word is read back after it.
+  task automatic apb_reset_drain_step(int kind, int position, int lead);
+    int bank = drain_steps % BANKS;
+    int word = (drain_steps / BANKS) % 4;
+    bit [15:0] dropped_address = reg_grant(bank, 8'h77, word);
+    bit [31:0] dropped_data = row_pattern(bank, 8'h77, word);
+    bit [15:0] unlisted[4] = '{16'h0040, 16'h0004, 16'h0180, 16'h0240};
+    realtime fall = (lead + 3) * PCLK_PERIOD;
+    realtime release_delay = fall + position * period;
+    realtime reset_delay = lead * PCLK_PERIOD + 2.5ns;
+    realtime rise;
+    bit [15:0] next_address;
+    bit open_at_reset;
+    bit port_held;
+    longint accepted_before;
+    string what;
+    gfd_apb_op op;
+    gfd_apb_op next;
+    gfd_apb_op back;
+    case (kind)
+      0: next_address = reg_grant((bank + 3) % BANKS, 8'h76, (word + 1) % 4);
+      1: next_address = (drain_steps % 2) ? REG_INFO : reg_decoder(drain_steps / 2 % 4, DEC_BASE);
+      default: next_address = unlisted[drain_steps % 4];
+    endcase
+    hold_result_port0();
+    accepted_before = sb.accepted[0];
+
+    op = new_transfer(0, dropped_address);
+    op.record_only = 1;
+    sb.apb_queue.push_back(op);
+    while (!apb_sel)
+      @(apb_sel);
+    what = $sformatf("read of %04h, result port 0 released %0.2f ns after the request fell, APB reset %0.1f ns after apb_sel rose",
+                     dropped_address, (release_delay - fall) / 1ns, reset_delay / 1ns);
+    fork
+      begin
+        #(release_delay);
+        port_held = sb.expected[0].size() == 15 && sb.accepted[0] == accepted_before;
+        if (!port_held)
+          fail($sformatf("%s: fabric port 0 had %0d requests outstanding and accepted %0d during the hold of its result port, not 15 and none",
+                         what, sb.expected[0].size(), sb.accepted[0] - accepted_before), "fabric port 0 did not stop");
+        sb.result_hold[0] = 0;
+      end
+      begin
+        #(reset_delay);
+        open_at_reset = !op.done;
+        apb_reset_assert();
+        next = apb_post(0, next_address);
+        next.record_only = 1;
+        #25ns;
+        apb_reset_release();
+        rise = $realtime;
+      end
+    join
+
+    apb_wait(op);
+    apb_wait(next);
+    back = apb_post(0, dropped_address);
+    back.record_only = 1;
+    apb_wait(back);
+
+    if (op.done && !op.dropped)
+      judge_completed(op, {what, ", swept read"});
+    judge_after_drop(next, dropped_data, $sformatf("%s, next read of %04h", what, next_address));
+    if (next.start_time > rise + PCLK_PERIOD)
+      fail({what, ": the next transfer was not presented in the first pclk cycle after presetn rose"});
+    judge_after_drop(back, dropped_data, $sformatf("%s, read-back of %04h", what, dropped_address));
+    if (open_at_reset && port_held)
+      drain_held++;
+    if (open_at_reset && port_held && release_delay < fall)
+      drain_withdrawn++;
+    note($sformatf("%s: swept %s, next %04h slverr %0d rdata %08h", what, op.dropped ? "dropped" : "completed",
+                   next_address, next.slverr, next.rdata));
+
+    // the fabric ports reopen
+    accepted_before = total_accepted();
+    cycles(60);
+    if (sb.pending_sends() != 0 && total_accepted() == accepted_before)
+      fail({what, ": the fabric ports stayed stopped after the APB reset"});
+    drain_steps++;
+  endtask
+
+  // Every grant word of rows 0x76 and 0x77 holds its own value. The drain of a read of row 0x77
+  // ends at every clk cycle from lead_cycles before to 20 ns after the request's withdrawal, and
+  // each position is run with a grant-table read of row 0x76, a register read and an unlisted
+  // address as the next transfer.
+  task automatic test_apb_reset_drain();
+    gfd_apb_op writes[$];
+    int lead_cycles = 12 + int'($ceil(20ns / period));
+    int late_cycles = 4 + int'($ceil(20ns / period));
+    int lead = reset_lead(lead_cycles + 3);
+    bring_up();
+
+    // each transfer is waited for in turn, since 66 of them outlast one wait with a slow clk
+    for (int b = 0; b < BANKS; b++)
+      for (int w = 0; w < 4; w++) begin
+        writes.push_back(apb_post(1, reg_grant(b, 8'h76, w), row_pattern(b, 8'h76, w)));
+        writes.push_back(apb_post(1, reg_grant(b, 8'h77, w), row_pattern(b, 8'h77, w)));
+      end
+    writes.push_back(apb_post(0, reg_grant(3, 8'h76, 1)));
+    writes.push_back(apb_post(0, reg_grant(4, 8'h77, 0)));
+    foreach (writes[i])
+      apb_wait(writes[i]);
+    note($sformatf("clk %0.2f ns: the reset waits %0d pclk edges, result port 0 released from %0d cycles before to %0d after the request falls",
+                   period / 1ns, lead, lead_cycles, late_cycles));
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int position = -lead_cycles; position <= late_cycles; position++)
+        apb_reset_drain_step(kind, position, lead);
+
+    note($sformatf("%0d steps, the read open at the APB reset behind a stopped fabric port 0 in %0d, of them %0d with result port 0 released before the request fell",
+                   drain_steps, drain_held, drain_withdrawn));
+    if (drain_withdrawn == 0)
+      fail("no step had the read waiting behind a stopped fabric port 0 with result port 0 released before the request fell");
     finish_run();
   endtask
 
@@ -1866,6 +2041,7 @@ module gfd_tb;
       "apb_reset": test_apb_reset();
       "core_reset_apb": test_core_reset_apb();
       "apb_reset_sweep": test_apb_reset_sweep();
+      "apb_reset_drain": test_apb_reset_drain();
       default: begin
         $display("BENCH FAIL: unknown test '%s'", test_name);
         $finish;
