@@ -76,10 +76,13 @@ BENCH_NEGATIVE      := $(BENCH_DIR)/negative
 
 BENCH_ARGS_latency               := +test=latency
 BENCH_ARGS_workload              := +test=workload
+BENCH_ARGS_workload_rotating     := +test=workload +banks=rotating
 BENCH_ARGS_workload_random_banks := +test=workload +banks=random
+BENCH_ARGS_workload_independent  := +test=workload +banks=paired +ownership=independent
+BENCH_ARGS_workload_spaced       := +test=workload +banks=paired +ownership=spaced
 BENCH_ARGS_random                := +test=random
 BENCH_ARGS_core_reset_apb        := +test=core_reset_apb
-BENCH_THROUGHPUT := workload workload_random_banks random
+BENCH_THROUGHPUT := workload workload_rotating workload_random_banks workload_independent workload_spaced random
 
 bench_command = $(TRACE_TOP) $(BENCH_ARGS_$(1)) +verilator+seed+$(BENCH_SEED) +period_ns=$(TRACE_PERIOD)
 
@@ -106,7 +109,10 @@ bench-throughput: $(BENCH_THROUGHPUT:%=$(BENCH_DIR)/%.log)
 	@$(BENCH_TABLE) throughput-table --csv $(BENCH_DIR)/throughput.csv --rst $(BENCH_DIR)/throughput.rst \
 	  --command "make bench-throughput" \
 	  --run "workload|$(BENCH_ARGS_workload) +verilator+seed+$(BENCH_SEED)|requests_per_kcycle|4000|$(BENCH_DIR)/workload.log" \
+	  --run "workload, rotating banks|$(BENCH_ARGS_workload_rotating) +verilator+seed+$(BENCH_SEED)|rotation_requests_per_kcycle||$(BENCH_DIR)/workload_rotating.log" \
 	  --run "workload, random banks|$(BENCH_ARGS_workload_random_banks) +verilator+seed+$(BENCH_SEED)|random_bank_requests_per_kcycle||$(BENCH_DIR)/workload_random_banks.log" \
+	  --run "workload, independent reads for ownership|$(BENCH_ARGS_workload_independent) +verilator+seed+$(BENCH_SEED)|independent_ownership_requests_per_kcycle||$(BENCH_DIR)/workload_independent.log" \
+	  --run "workload, spaced reads for ownership|$(BENCH_ARGS_workload_spaced) +verilator+seed+$(BENCH_SEED)|spaced_ownership_requests_per_kcycle||$(BENCH_DIR)/workload_spaced.log" \
 	  --run "random|$(BENCH_ARGS_random) +verilator+seed+$(BENCH_SEED)|random_requests_per_kcycle||$(BENCH_DIR)/random.log"
 
 # negative runs

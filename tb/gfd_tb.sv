@@ -488,31 +488,68 @@ module gfd_tb;
     return sb.accepted[0] + sb.accepted[1] + sb.accepted[2] + sb.accepted[3];
   endfunction
 
+  function automatic longint total_offered();
+    return sb.offered[0] + sb.offered[1] + sb.offered[2] + sb.offered[3];
+  endfunction
+
   // one request at a time, waiting for its result and message
   task automatic one(int port, int host, bit [3:0] opcode, bit [55:0] address);
     gfd_request r = sb.send(port, address, spid_of(host), opcode);
     drain();
   endtask
 
-  // The sustained workload of the plan. With +banks=random each request draws its bank, so that
-  // two ports can meet on one bank and one of them stalls.
+  // random order of the eight banks
+  function automatic void shuffle_banks(ref int order[BANKS]);
+    for (int b = 0; b < BANKS; b++)
+      order[b] = b;
+    for (int b = BANKS - 1; b > 0; b--) begin
+      int other = $urandom_range(b, 0);
+      int held = order[b];
+      order[b] = order[other];
+      order[other] = held;
+    end
+  endfunction
+
+  // The sustained workload of the plan. In every step the four ports go to four different banks,
+  // drawn afresh, and every fifth step one port, in turn, sends a read for ownership of a block
+  // that its requester holds alone. Other arrangements:
+  //   +banks=rotating                      banks 0 to 3 in even steps, 4 to 7 in odd ones
+  //   +banks=random                        each port draws its bank, so two ports can meet on one bank
+  //   +ownership=independent or spaced     each pair of steps visits every bank once, in random order,
+  //                                        and reads for ownership are drawn with probability 1/20 for
+  //                                        every request, or one in twenty and at least two steps apart
   task automatic test_workload();
     gfd_request r;
-    string banks = "rotating";
+    string ownership = "fifth";
+    string banks;
+    string figure;
     int warm = 20;
     int steps = 2600;
     int read_next[HOSTS];
     int own_next[HOSTS];
+    int order[BANKS];
+    int last_own = -2;
+    int owns = 0;
     longint start_count;
+    longint start_offered;
     longint start_cycle;
     int window = 2000;
     int rate;
 
+    void'($value$plusargs("ownership=%s", ownership));
+    banks = (ownership == "fifth") ? "distinct" : "paired";
     void'($value$plusargs("banks=%s", banks));
-    if (banks != "rotating" && banks != "random") begin
-      $display("BENCH FAIL: unknown bank order '%s'", banks);
-      $finish;
-    end
+    case ({banks, "/", ownership})
+      "distinct/fifth": figure = "requests_per_kcycle";
+      "rotating/fifth": figure = "rotation_requests_per_kcycle";
+      "random/fifth": figure = "random_bank_requests_per_kcycle";
+      "paired/independent": figure = "independent_ownership_requests_per_kcycle";
+      "paired/spaced": figure = "spaced_ownership_requests_per_kcycle";
+      default: begin
+        $display("BENCH FAIL: unknown workload arrangement +banks=%s +ownership=%s", banks, ownership);
+        $finish;
+      end
+    endcase
     bring_up();
 
     // each port serves local host p of every bank, and visits the banks so that the four ports differ every cycle
@@ -529,34 +566,58 @@ module gfd_tb;
     drain();
     cycles(40);
 
-    // one read for ownership every fifth step, rotating over the ports and so over the banks
+    // reads of held blocks, and reads for ownership of blocks held alone
     foreach (read_next[h]) begin
       read_next[h] = 0;
       own_next[h] = 0;
     end
-    for (int k = 0; k < steps; k++)
+    for (int k = 0; k < steps; k++) begin
+      int spaced_port = -1;
+      if (banks == "distinct" || (banks == "paired" && k % 2 == 0))
+        shuffle_banks(order);
+      if (ownership == "spaced" && k - last_own >= 2 && $urandom_range(3, 0) == 0) begin
+        spaced_port = $urandom_range(PORTS - 1, 0);
+        last_own = k;
+      end
       for (int p = 0; p < PORTS; p++) begin
-        int bank = (banks == "random") ? $urandom_range(BANKS - 1, 0) : 4 * (k % 2) + ((p + k / 2) % 4);
-        int host = 4 * bank + p;
-        if (k % 5 == 0 && p == (k / 5) % 4) begin
+        int bank;
+        int host;
+        bit own;
+        case (banks)
+          "rotating": bank = 4 * (k % 2) + ((p + k / 2) % 4);
+          "random": bank = $urandom_range(BANKS - 1, 0);
+          "paired": bank = order[4 * (k % 2) + p];
+          default: bank = order[p];
+        endcase
+        case (ownership)
+          "independent": own = $urandom_range(19, 0) == 0;
+          "spaced": own = p == spaced_port;
+          default: own = k % 5 == 0 && p == (k / 5) % 4;
+        endcase
+        host = 4 * bank + p;
+        if (own) begin
           int i = own_next[host]++ % 4;
           r = sb.send(p, d0(1, {host[4:0], 2'd1, 4'(i)}, 128 + 4 * host + i), spid_of(host), OP_OWN);
+          owns++;
         end else begin
           int j = read_next[host]++ % 16;
           r = sb.send(p, d0(0, {host[4:0], 2'd0, 4'(j)}, 32 * p + j), spid_of(host), OP_READ);
         end
       end
+    end
+    note($sformatf("+banks=%s +ownership=%s: %0d reads for ownership in %0d requests", banks, ownership, owns, PORTS * steps));
 
-    cycles(300);
+    // 100 cycles of warm-up, then the window
+    cycles(100);
     start_count = total_accepted();
+    start_offered = total_offered();
     start_cycle = cycle;
     cycles(window);
     rate = int'((total_accepted() - start_count) * 1000 / (cycle - start_cycle));
-    if (banks == "random")
-      $display("FIGURE random_bank_requests_per_kcycle %0d", rate);
-    else
-      $display("FIGURE requests_per_kcycle %0d", rate);
-    if (banks == "rotating" && rate < 4000)
+    note($sformatf("a request was offered in %0d of %0d port cycles of the window", total_offered() - start_offered,
+                   PORTS * (cycle - start_cycle)));
+    $display("FIGURE %s %0d", figure, rate);
+    if ((banks == "distinct" || banks == "rotating") && rate < 4000)
       note($sformatf("the workload reached %0d requests per 1000 cycles, short of 4000", rate));
     finish_run();
   endtask
