@@ -498,6 +498,24 @@ module gfd_tb;
     drain();
   endtask
 
+  function automatic bit fab_valid_of(int port);
+    case (port)
+      0: return fab0_valid;
+      1: return fab1_valid;
+      2: return fab2_valid;
+      default: return fab3_valid;
+    endcase
+  endfunction
+
+  function automatic bit fab_ready_of(int port);
+    case (port)
+      0: return fab0_ready;
+      1: return fab1_ready;
+      2: return fab2_ready;
+      default: return fab3_ready;
+    endcase
+  endfunction
+
   // random order of the eight banks
   function automatic void shuffle_banks(ref int order[BANKS]);
     for (int b = 0; b < BANKS; b++)
@@ -524,12 +542,16 @@ module gfd_tb;
     string banks;
     string figure;
     int warm = 20;
-    int steps = 2600;
+    int steps = 2200;
     int read_next[HOSTS];
     int own_next[HOSTS];
     int order[BANKS];
     int last_own = -2;
     int owns = 0;
+    int sent = 0;
+    longint offered;
+    bit owed[PORTS];
+    int port_bank[PORTS];
     longint start_count;
     longint start_offered;
     longint start_cycle;
@@ -567,55 +589,93 @@ module gfd_tb;
     cycles(40);
 
     // reads of held blocks, and reads for ownership of blocks held alone
+    // Requests are drawn cycle by cycle, at the falling edge, for the ports whose request is taken
+    // at the next edge. A port that keeps its request keeps its bank, and the fresh ones avoid it,
+    // so no two ports meet on a bank except with +banks=random.
     foreach (read_next[h]) begin
       read_next[h] = 0;
       own_next[h] = 0;
     end
-    for (int k = 0; k < steps; k++) begin
-      int spaced_port = -1;
-      if (banks == "distinct" || (banks == "paired" && k % 2 == 0))
-        shuffle_banks(order);
-      if (ownership == "spaced" && k - last_own >= 2 && $urandom_range(3, 0) == 0) begin
-        spaced_port = $urandom_range(PORTS - 1, 0);
-        last_own = k;
-      end
-      for (int p = 0; p < PORTS; p++) begin
-        int bank;
-        int host;
-        bit own;
-        case (banks)
-          "rotating": bank = 4 * (k % 2) + ((p + k / 2) % 4);
-          "random": bank = $urandom_range(BANKS - 1, 0);
-          "paired": bank = order[4 * (k % 2) + p];
-          default: bank = order[p];
-        endcase
-        case (ownership)
-          "independent": own = $urandom_range(19, 0) == 0;
-          "spaced": own = p == spaced_port;
-          default: own = k % 5 == 0 && p == (k / 5) % 4;
-        endcase
-        host = 4 * bank + p;
-        if (own) begin
-          int i = own_next[host]++ % 4;
-          r = sb.send(p, d0(1, {host[4:0], 2'd1, 4'(i)}, 128 + 4 * host + i), spid_of(host), OP_OWN);
-          owns++;
-        end else begin
-          int j = read_next[host]++ % 16;
-          r = sb.send(p, d0(0, {host[4:0], 2'd0, 4'(j)}, 32 * p + j), spid_of(host), OP_READ);
+    foreach (owed[p]) begin
+      owed[p] = 0;
+      port_bank[p] = -1;
+    end
+    fork
+      for (int c = 0; c < steps; c++) begin
+        bit fresh[PORTS];
+        bit used[BANKS];
+        int free_order[BANKS];
+        int pick;
+        @(negedge clk);
+        foreach (used[b])
+          used[b] = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          fresh[p] = sb.send_queue[p].size() == 0 && (sb.presented[p] == null || (fab_valid_of(p) && fab_ready_of(p)));
+          if (!fresh[p] && port_bank[p] >= 0)
+            used[port_bank[p]] = 1;
+        end
+        if (banks == "distinct" || (banks == "paired" && c % 2 == 0))
+          shuffle_banks(order);
+        shuffle_banks(free_order);
+        if (ownership == "fifth" && c % 5 == 0)
+          owed[(c / 5) % 4] = 1;
+        if (ownership == "spaced" && c - last_own >= 2 && $urandom_range(3, 0) == 0) begin
+          owed[$urandom_range(PORTS - 1, 0)] = 1;
+          last_own = c;
+        end
+        pick = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          int bank;
+          int host;
+          bit own;
+          if (!fresh[p])
+            continue;
+          case (banks)
+            "rotating": bank = 4 * (c % 2) + ((p + c / 2) % 4);
+            "random": bank = $urandom_range(BANKS - 1, 0);
+            "paired": bank = order[4 * (c % 2) + p];
+            default: begin
+              while (used[order[pick]])
+                pick++;
+              bank = order[pick];
+            end
+          endcase
+          if (banks != "random" && used[bank]) begin
+            int k = 0;
+            while (used[free_order[k]])
+              k++;
+            bank = free_order[k];
+          end
+          used[bank] = 1;
+          port_bank[p] = bank;
+          own = (ownership == "independent") ? $urandom_range(19, 0) == 0 : owed[p];
+          owed[p] = 0;
+          host = 4 * bank + p;
+          if (own) begin
+            int i = own_next[host]++ % 4;
+            r = sb.send(p, d0(1, {host[4:0], 2'd1, 4'(i)}, 128 + 4 * host + i), spid_of(host), OP_OWN);
+            owns++;
+          end else begin
+            int j = read_next[host]++ % 16;
+            r = sb.send(p, d0(0, {host[4:0], 2'd0, 4'(j)}, 32 * p + j), spid_of(host), OP_READ);
+          end
+          sent++;
         end
       end
-    end
-    note($sformatf("+banks=%s +ownership=%s: %0d reads for ownership in %0d requests", banks, ownership, owns, PORTS * steps));
 
-    // 100 cycles of warm-up, then the window
-    cycles(100);
-    start_count = total_accepted();
-    start_offered = total_offered();
-    start_cycle = cycle;
-    cycles(window);
-    rate = int'((total_accepted() - start_count) * 1000 / (cycle - start_cycle));
-    note($sformatf("a request was offered in %0d of %0d port cycles of the window", total_offered() - start_offered,
-                   PORTS * (cycle - start_cycle)));
+      // 100 cycles of warm-up, then the window
+      begin
+        cycles(100);
+        start_count = total_accepted();
+        start_offered = total_offered();
+        start_cycle = cycle;
+        cycles(window);
+        rate = int'((total_accepted() - start_count) * 1000 / (cycle - start_cycle));
+        offered = total_offered() - start_offered;
+      end
+    join
+    note($sformatf("+banks=%s +ownership=%s: %0d reads for ownership in %0d requests", banks, ownership, owns, sent));
+    note($sformatf("a request was offered in %0d of %0d port cycles of the window", offered, PORTS * window));
     $display("FIGURE %s %0d", figure, rate);
     if ((banks == "distinct" || banks == "rotating") && rate < 4000)
       note($sformatf("the workload reached %0d requests per 1000 cycles, short of 4000", rate));
