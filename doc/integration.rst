@@ -221,8 +221,11 @@ synchronizer.
 
 The four-phase APB handshake crosses the clocks through two more
 synchronizers: ``u_config.u_request_sync`` carries the request into ``clk``,
-and ``u_apb.u_sync`` carries the acknowledge and the core's out-of-reset flag
-into ``pclk``.
+and ``u_apb.u_sync`` carries the acknowledge, the core's registered copy of
+the synchronized request and its out-of-reset flag into ``pclk``. The APB
+side raises a request only while it sees that copy and the acknowledge low,
+and an APB reset withdraws a raised request only once the copy shows that
+the core has seen it.
 
 What each reset does at the ports, when it is asserted alone:
 
@@ -253,15 +256,8 @@ What each reset does at the ports, when it is asserted alone:
        the fabric ports not ready and APB held. The first request is
        accepted in the cycle after the sweep.
      - A transfer can be presented in the first ``pclk`` cycle. It reaches
-       the core once the core has withdrawn its acknowledge of the dropped
-       transfer.
-
-An APB reset alone is handled as the table says only while ``clk`` runs above
-about 850 MHz with ``pclk`` at 100 MHz. A grant-table read that the reset
-drops is still answered by the core six cycles after it started, and with a
-slower ``clk`` that answer can reach the APB side after the reset and
-complete the next transfer with the dropped read's data
-(``make bench-reset-apb-alone`` with ``TRACE_PERIOD=1.25`` shows it).
+       the core once the core has seen the dropped transfer's request fall
+       and withdrawn any acknowledge of it.
 
 A core reset forgets every grant and every tracked block, so the hosts must
 drop their copies before it. The section Resets of the interface

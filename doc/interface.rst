@@ -381,8 +381,9 @@ APB reset alone (``presetn`` low)
   dropped: the core applies it whole or not at all, and the fabric ports do
   not stay stopped. A transfer can be presented in the first ``pclk`` cycle
   after ``presetn`` rises. It is passed to the core only once the core has
-  withdrawn its acknowledge of the dropped transfer, and ``apb_ready``
-  stays low until then.
+  seen the dropped transfer's request fall and withdrawn any acknowledge of
+  it, and ``apb_ready`` stays low until then. The transfer then completes
+  with its own answer, at any ratio of ``clk`` to ``pclk``.
 
 Partition ports
 ---------------

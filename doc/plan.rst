@@ -598,11 +598,22 @@ the configuration controller sends 256 initialization slots to every bank, one
 a cycle, and each writes zero to one grant row and to that set in every way.
 The fabric ports stay not ready and APB transfers wait until the sweep ends.
 
-An APB reset alone clears the ``pclk`` registers, so the request to the core
-falls. The core then finishes an access it has already taken, whole, because
-its address, data and direction sit in registers that the reset does not clear.
-An access it has not yet taken is never made. The core withdraws its
-acknowledge and reopens the fabric ports, and traffic runs on throughout.
+An APB reset alone clears the APB side's answer and its ready and error
+flags. A request that the core has already seen, as its registered copy of
+the synchronized request (``core_seen``) shows, falls at once. One that it
+has not yet seen stays up until it has, since a request withdrawn earlier
+could still reach the core, or miss it, and its answer could then complete
+the next transfer. Once the request falls, the core leaves its drain or its
+grant-table read without answering, or finishes an access it has already
+begun to apply, whole, because its address, data and direction sit in
+registers that the reset does not clear. An access it has not reached is
+never made. A read whose request has fallen waits out its word in a state of
+its own (DISCARD), so that the word cannot answer a later read. The core
+withdraws its acknowledge and reopens the fabric ports, and traffic runs on
+throughout. The next request is raised only once the APB side sees both the
+copy and the acknowledge low, and the core never raises its acknowledge in a
+cycle that sees the request low, so no answer reaches a transfer other than
+its own, at any ratio of ``clk`` to ``pclk``.
 
 Verification
 ------------
@@ -680,35 +691,30 @@ Mutant     Change                                          Why no test can see i
 of the APB interface and the configuration controller, with abc pdr on a
 miter of both copies (``formal/``). ``apb_rdata`` is compared at every
 completed read and every other output in every cycle. Each mutant is proved
-twice, once with no reset after power-up and once with core resets at any
-point, transfers included. All four proofs pass, in 11 to 60 s each and
-2 minutes 18 s in all on one thread. The master is held to the AMBA 3 APB protocol, every reset lasts at
-least two edges of its own clock, and the initialization sweep is cut to a
-free length. ``make mutant-proofs-negative`` runs the same miter on a patch
-that inverts ``core_error`` in APPLY and passes only because both of its
+four times, with no reset after power-up, with core resets at any point,
+with APB resets alone at any point and with both, transfers included. All
+eight proofs pass, in 19 to 267 s each and 16 minutes in all on one thread
+(commit 0350f0c). The master is held to the AMBA 3 APB protocol, every reset
+lasts at least two edges of its own clock, and the initialization sweep is
+cut to a free length. The tasks with APB resets hold each ``pclk`` level for
+at least five ``clk`` cycles and leave the grant table's read latency free,
+so a read can return at any time after its request falls. The bench runs the
+ratios of ``clk`` to ``pclk`` that they leave out (below). ``make mutant-proofs-negative`` runs the same miter on a patch
+that inverts ``core_error`` in APPLY and passes only because each of its
 proofs find a counterexample.
 
-The same miter with APB resets alone allowed during a transfer
-(``make mutant-proofs FORMAL_TASKS="apb_resets both_resets"``) fails for both
-mutants, because the proof leaves the grant table's read latency free. An APB
-reset during a grant-table read leaves the controller in its read state,
-which ignores the withdrawn request. If the read data returns late enough,
-the acknowledge that follows reaches the APB side just after the reset ends,
-and the next transfer completes on it with the dropped read's answer. In the
-design the read takes six ``clk`` cycles, so at 1.0 GHz the acknowledge ends
-before the next ``pclk`` edge. ``make bench-reset-apb-alone`` sweeps an APB
-reset alone across 109 transfers (grant-table reads placed at every cycle of
-the reset's withdrawal, INFO reads, grant writes and reads of an unlisted
-address). It passes with ``clk`` at 1.0 GHz. A monitor of the controller's
-state counted 12 steps that withdrew a read in flight. The monitor is not
-kept, since sign-off allows the bench only the design's ports, so the sweep
-itself cannot tell whether a later change moves the read out of its window. With ``clk`` at 800 MHz (``TRACE_PERIOD=1.25``) it fails
-twice as the proof describes: an INFO read returns a grant word, and a read
-of an unlisted address completes without ``apb_slverr``. It fails at
-1.2 ns and passes at 1.15 ns. The RTL therefore meets the interface
-specification (Resets) at the specified clocks only, with ``clk`` above about
-850 MHz against ``pclk`` at 100 MHz, and the integration notes state that
-limit. The RTL is not changed.
+``make bench-reset-apb-alone`` runs two bench runs at ``clk`` periods of 1,
+1.25, 2, 5 and 10 ns, with ``pclk`` at 10 ns. ``+test=apb_reset_sweep``
+sweeps an APB reset alone across 109 to 163 transfers, more at the slower
+clocks: grant-table reads placed at every ``clk`` step of the reset's
+withdrawal, INFO reads, grant writes and reads of an unlisted address.
+``+test=apb_reset_drain`` holds result port 0 so that a grant-table read
+waits in the core's drain, releases the port at every ``clk`` cycle around
+the fall of the request that an APB reset across two ``pclk`` edges
+withdraws, and presents the next transfer in the first ``pclk`` cycle after
+the reset, in turn a grant-table read of another row, a register read and a
+read of an unlisted address (63 to 171 steps). Every completed transfer
+must carry its own answer. All ten runs pass (commit 0350f0c).
 
 A core reset that starts about 20 to 45 ns after ``apb_sel`` rises let the
 transfer complete after the reset without ``apb_slverr``, with read data of

@@ -72,9 +72,12 @@ that the verdicts do not show, each with its figure and cause:
 - Sign-off ran the design rule deck on 377 of the top's 1,885 windows and
   39 of the bank's 192, drawn by the tool; other draws (``--seed``) were not
   run for this release.
-- An APB reset alone is handled as the interface specification requires
-  only while ``clk`` runs above about 850 MHz with ``pclk`` at 100 MHz
-  (plan, section on verification).
+- In this release an APB reset alone is handled as the interface
+  specification requires only while ``clk`` runs above about 850 MHz with
+  ``pclk`` at 100 MHz: a grant-table read that the reset drops is still
+  acknowledged, and with a slower ``clk`` that acknowledge completes the
+  next transfer. The RTL after the release (commit 0350f0c) mends it, and no
+  release of that RTL is made yet.
 - Two mutants of the top survive the bench (23 and 96); ``make
   mutant-proofs`` proves each equal to the RTL.
 - The top's timing models give the ``clk`` clock-tree path's minimum above

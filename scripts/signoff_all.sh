@@ -63,6 +63,7 @@ step views $MAKE views
 step scan $MAKE scan-check-bank scan-check-top SCAN_BANK_ODB="$BUILD/gfd_bank/6_final.odb" \
   SCAN_TOP_ODB="$BUILD/gfd_top/6_final.odb"
 step reset-apb $MAKE bench-reset-apb
+step reset-apb-alone $MAKE bench-reset-apb-alone
 step fourstate $MAKE fourstate
 step flat $MAKE flat-timing
 step clock-tree $MAKE clock-tree

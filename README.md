@@ -89,10 +89,8 @@ started again on the same build folder. A whole run takes longer than one
 working session on this machine (the bank's detailed route alone took 151
 minutes).
 
-An APB reset alone is handled as the interface specification requires only
-while `clk` runs above about 850 MHz with `pclk` at 100 MHz (`make
-bench-reset-apb-alone`, plan, section on verification). The surviving mutants
-23 and 96 are proved equal to the RTL by `make mutant-proofs`.
+The surviving mutants 23 and 96 are proved equal to the RTL by `make
+mutant-proofs`, with core and APB resets at any point.
 
 Closed: the interface specification, the plan, the design review table,
 the Murphi models of the messages and of one bank's pipeline, the Python
@@ -132,7 +130,8 @@ On a clean checkout of commit 252120a, with an empty home folder, it took
 
 `make signoff` builds both levels to GDS and their hand-off views from a
 clean checkout and runs the sign-off command on each, the scan shift check,
-the core reset sweep across APB transfers, the four-state run, flat timing,
+the core reset sweep across APB transfers, the APB reset runs, the
+four-state run, flat timing,
 the clock insertion and skew check and the target scripts. The bank's
 sign-off run goes on beside the top's flow, and the top's beside the
 project's own checks (`scripts/signoff_all.sh`); each run's log lies beside
@@ -153,7 +152,7 @@ Other targets: `make model` (the Murphi models; needs the rumur package),
 `make bank-place`, `make bank-check`, `make scan-check-bank`, `make fourstate`,
 `make trace-check`, `make bench-latency` and `make bench-throughput` (the
 per-bank latency table and the throughput runs), `make bench-reset-apb` (core
-resets swept across an APB transfer, also run by `make ci` and `make signoff`), `make bench-reset-apb-alone` (APB resets alone swept across grant-table reads and other transfers, also run by `make ci`), `make mutant-proofs` and `make mutant-proofs-negative` (equivalence proofs of the top's surviving mutants 23 and 96, and a patch that they must catch), `make top-budgets` (the
+resets swept across an APB transfer, also run by `make ci` and `make signoff`), `make bench-reset-apb-alone` (APB resets alone swept across grant-table reads and other transfers, and across a read waiting in the drain, each at `clk` periods of 1, 1.25, 2, 5 and 10 ns; also run by `make ci` and `make signoff`), `make mutant-proofs` and `make mutant-proofs-negative` (equivalence proofs of the top's surviving mutants 23 and 96, and a patch that they must catch), `make top-budgets` (the
 top's share of each bank pin's cycle, from which the bank's port budgets are
 set), `make targets` (the target scripts on the routed databases),
 `make top-power-sources` (the bump feed points for sign-off, from the top's
