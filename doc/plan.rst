@@ -245,25 +245,46 @@ In the sustained workload each host reads blocks that its bank's directory
 already holds, so reads write nothing, and only reads for ownership and their
 probe parts change words. Even if every write fell in one way, that way would
 need 0.2 writes a cycle against 0.325 drain cycles, so the way queues stay
-nearly empty and no hold occurs. The workload run sends the four ports to four
-different banks in every cycle, so each bank is free in half the cycles. As
-long as every bank is free at least once in every four cycles, no probe part
-waits four cycles and no request is held for a part. No port then stalls,
-which gives 4,000 requests per 1,000 cycles. The runs of ``make
-bench-throughput`` measure:
+nearly empty and no hold occurs.
 
-======================  ==================================================  ========================  =============
-Run                     Plusargs                                            Requests per 1000 cycles  Target
-======================  ==================================================  ========================  =============
-workload                ``+test=workload +verilator+seed+1``                4000                      at least 4000
-workload, random banks  ``+test=workload +banks=random +verilator+seed+1``  3217                      none
-random                  ``+test=random +verilator+seed+1``                  2638                      none
-======================  ==================================================  ========================  =============
+The workload run (``+test=workload``) sends the four ports to four
+different banks drawn afresh at random in every cycle, so each bank is
+addressed in half the cycles, and one read for ownership every fifth cycle,
+from port (cycle / 5) mod 4, of a block that its requester holds alone. A
+port that keeps its request keeps its bank, and the others avoid it. A
+probe part takes only a slot that no request takes. A bank is addressed four
+cycles running one time in sixteen, and a part that has waited four cycles
+(``PART_PATIENCE``) then holds requests back from its bank, which stops a
+fabric port. Probes issue one at a time, and a read for ownership is picked
+only where no older part is pending in its bank, so later reads for
+ownership wait behind the busy bank too. On this load the block gives 3,844
+to 3,874 requests per 1,000 cycles (seeds 1 to 4), short of the 4,000 of the
+requirements. The miss stands on the sign-off pending list.
 
-The random-bank run sends the workload's requests with each bank drawn at
-random, so two ports can meet on one bank and one of them stalls. The random
-run also draws the opcode, region and host of every request. Neither has a
-target.
+The rated 4,000 holds where every bank is free at least once in every four
+cycles and reads for ownership come at least two cycles apart, at most one
+in twenty on average. With the banks permuted within each pair of cycles
+and such reads for ownership, the block gives 4,000. When each port instead
+draws one read for ownership in twenty independently, it gives 3,847 to
+3,872, also a miss. The fixed rotation, banks 0 to 3 in even cycles and 4 to
+7 in odd ones, gives 4,000. The runs of ``make bench-throughput`` (seed 1)
+measure:
+
+=========================================  =========================================================================  ========================  =============
+Run                                        Plusargs                                                                   Requests per 1000 cycles  Target
+=========================================  =========================================================================  ========================  =============
+workload                                   ``+test=workload +verilator+seed+1``                                       3871                      at least 4000
+workload, rotating banks                   ``+test=workload +banks=rotating +verilator+seed+1``                       4000                      none
+workload, random banks                     ``+test=workload +banks=random +verilator+seed+1``                         3218                      none
+workload, independent reads for ownership  ``+test=workload +banks=paired +ownership=independent +verilator+seed+1``  3872                      none
+workload, spaced reads for ownership       ``+test=workload +banks=paired +ownership=spaced +verilator+seed+1``       4000                      none
+random                                     ``+test=random +verilator+seed+1``                                         2638                      none
+=========================================  =========================================================================  ========================  =============
+
+The random-bank run draws each request's bank on its own, so two ports can
+meet on one bank and one of them stalls. The random run also draws the
+opcode, region and host of every request. Only the workload run has a
+target, and it feeds the sign-off goal.
 
 Latency
 -------

@@ -32,7 +32,7 @@ Rows marked clean-3 come from record clean_run_3, clean-1 from clean_run_1.
 | Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +10.5 ps, top +21.1 ps (sign-off); flat +19.1 ps inside the banks, +18.9 ps inside the top, top to bank +40.5 ps, bank to top +121.4 ps; every bank pin of the eight copies within the bank's port budgets (flat budget table, smallest margin 10.6 ps) | clean-4 |
 | Hold at SS and FF | met | bank +5.0 ps, top +9.2 ps at FF in both modes (sign-off); flat +3.6 ps at FF inside the banks | clean-4 |
 | Latency to result or invalidation | at most 12 cycles | 10 to a result and 12 to a back-invalidation in every bank (per-bank table in the plan) | bench latency run |
-| Throughput, sustained workload | 4000 requests a kilocycle | 4000; 3217 with banks drawn at random (no target) | bench workload runs |
+| Throughput, sustained workload | 4000 requests a kilocycle | missed: 3871 (3844 to 3874 over seeds 1 to 4) with the four ports on four different banks drawn at random every cycle and one read for ownership every fifth cycle; 4000 on the fixed bank rotation and with reads for ownership at least two cycles apart (plan, Throughput) | bench workload runs |
 | Clock insertion delay | at most 600 ps | 547.6 ps at SS, 385.0 ps at FF, flat, latest edge without derates (clock-tree script) | clean-4 |
 | Clock skew across the domain | at most 100 ps | 85.5 ps at SS, 65.5 ps at FF, flat (clock-tree script) | clean-4 |
 | Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 20.0 ps; top 24.1 ps on `clk` (sign-off, SS) | clean-4 |
@@ -64,10 +64,10 @@ is in the plan, section on latency):
 | 6 | 39 | 10 / 10.00 / 10 | 8 | 12 / 12.00 / 12 |
 | 7 | 39 | 10 / 10.00 / 10 | 8 | 12 / 12.00 / 12 |
 
-The throughput runs (`make bench-throughput`, seed 1) give 4000 requests a
-kilocycle on the sustained workload (the requirement), 3217 with the
-workload's banks drawn at random and 2638 on the random run; the last two
-have no target.
+The throughput runs (`make bench-throughput`, seed 1) give 3871 requests a
+kilocycle on the sustained workload, against the requirement's 4000, and
+4000 on the fixed bank rotation. The plan (Throughput) gives the loads, the
+other runs and the cause of the miss, which stands in `signoff/pending`.
 
 ## Status
 
