@@ -213,6 +213,8 @@ Reset          Clock   Synchronizer                                      Reaches
 =============  ======  ================================================  ===============================================
 
 Both resets are sampled as data, so their clock must run while they are low.
+``pclk`` may stop between transfers once ``apb_ready`` has completed one. It
+must run during a transfer and while ``presetn`` is low.
 ``rst_n`` reaches the registers on the fourth rising edge of ``clk`` after it
 falls, and releases them on the fourth edge after it rises. It must stay low
 across at least two rising edges to be seen for certain. The same holds for

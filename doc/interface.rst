@@ -53,7 +53,8 @@ Invalidation port
   ``inv_tag``          out    16     tag of the read for ownership, zero for an eviction
   ``inv_spid``         out    12     source ID of the read for ownership, zero for an eviction
   ``inv_host``         out    5      requesting host, zero for an eviction
-  ``inv_partition``    out    4      media partition of the block
+  ``inv_partition``    out    4      for PROBE and PROBE_UNC the partition of the read for
+                                          ownership's decoder, for EVICT that of the victim entry
   ``inv_kind``         out    3      see `Invalidation messages`_
   ===================  =====  =====  =================================================
 
@@ -141,8 +142,8 @@ Result status
   5          HIT    the block was found in the requester's bank
   6          ALC    an entry was allocated for the block
   7          EVC    the allocation evicted a block; an eviction message follows
-  8          COR    a single-bit error in the set was corrected
-  9          UNC    an uncorrectable word was found in the set
+  8          COR    a single-bit error in the set in the requester's bank was corrected
+  9          UNC    an uncorrectable word was found in the set in the requester's bank
   10         INV    a back-invalidation message follows for this request
   11         FUL    no way could be allocated because every way is uncorrectable
   16:12      host   host number, zero where no source-ID entry matches
@@ -165,7 +166,8 @@ Result codes
 
 The directory flags (bits 11:4) and the probe number are zero unless the code
 is OK or DENIED. For a
-denied request only SHR, COR and UNC can be set. ``res<p>_dpa`` and
+denied request only SHR, COR and UNC can be set. For a read for ownership,
+errors in the other banks show only as PROBE_UNC. ``res<p>_dpa`` and
 ``res<p>_partition`` are those of the matching decoder, or zero where none
 matches. Requests with codes 2 to 5 reach no bank and change no table, but
 keep their place in the port's order and have the same latency.
@@ -198,7 +200,8 @@ Lookup
   A request on a shared decoder and every probe part read all ways of the
   set. A way matches when it is valid, correctable and its tag equals the
   block's. A word with a single-bit error is corrected, used, and written
-  back. A word with an uncorrectable error never matches, is never chosen for
+  back. A word taken from a queued write replaces the SRAM copy, whose error
+  is neither reported nor written back. A word with an uncorrectable error never matches, is never chosen for
   allocation, and is never rewritten, so it stays excluded until the next
   core reset. A match needs only the tag, so a hit keeps the partition
   that the entry was allocated with. A lookup writes back its corrected
@@ -210,7 +213,8 @@ Read (granted)
   allocated into the lowest empty way. With no empty way, the victim is the
   first correctable way at or after the bank's rotating pointer, and the
   pointer then moves to one past its old value (modulo ``DIR_WAYS``). The
-  pointer does not move on an allocation into an empty way. The victim's block is evicted: an eviction message carries
+  pointer moves only when a victim is evicted, so not on an allocation into
+  an empty way and not on FUL. The victim's block is evicted: an eviction message carries
   its presence to the invalidation port. The new entry holds the requester
   alone.
 
@@ -276,7 +280,9 @@ An eviction against a probe
   An eviction that a bank made before its part of a probe leaves the
   invalidation port before that probe's message. The order of a probe's
   message and an eviction made after that bank's part is free, and so is the
-  order of a read for ownership's result and its message.
+  order of a read for ownership's result and its message. The order of a
+  read for ownership's message and an eviction made by its own slot in its
+  own bank is free.
 
 A table write against traffic
   A write applies to every request accepted after the APB transfer completes
@@ -310,8 +316,9 @@ Registers
 ---------
 
 Registers are reached over APB. Every transfer, read or write, is passed to
-the core through a four-phase request and acknowledge handshake, so a transfer takes at least four ``pclk`` cycles, and longer while the
-ports drain or the sweep runs. An address that is not listed completes with
+the core through a four-phase request and acknowledge handshake, so while
+the core is out of reset a transfer takes at least four ``pclk`` cycles, and
+longer while the ports drain or the sweep runs. An address that is not listed completes with
 ``apb_slverr`` and changes nothing. Writes to the read-only registers are
 ignored and complete without an error. Core registers reset to zero on
 ``rst_n``.
@@ -341,10 +348,14 @@ ERR_STATUS
   Each lookup reports at most one uncorrectable word (its lowest way) and
   at most one corrected word for each bank, and ERR_COUNT counts these
   reports, so a word that stays uncorrectable is counted at every lookup.
-  The first report sets bit 0 and records its bank, way and set, taking the
-  lowest bank when several report in one cycle. A report while bit 0 is set,
+  Corrected reports are only counted. The first uncorrectable report sets
+  bit 0 and records its bank, way and set, taking the lowest bank when
+  several report in one cycle. An uncorrectable report while bit 0 is set,
   or a second one in the same cycle, sets bit 1 only. Writing 1 to bit 0
-  clears bits 0 and 1, and the recorded fields stay.
+  clears bits 0 and 1, and the recorded fields stay. Bit 1 clears only with
+  bit 0, so writing 1 to bit 1 alone changes nothing. An uncorrectable
+  report of a request accepted before the clearing write may be logged
+  before or after the clear.
 
 INJECT
   Writing with bit 0 set arms the injection. The next directory SRAM write
@@ -367,7 +378,8 @@ Core reset alone (``rst_n`` low)
   Every ``clk`` register is reset, every fabric ``ready`` and every
   ``res<p>_valid`` and ``inv_valid`` is low, and requests and results in
   flight are lost. APB transfers complete with ``apb_slverr`` and read data
-  of zero, and change nothing. A transfer that the core answered before the
+  of zero in three ``pclk`` cycles, without the handshake, and change
+  nothing. A transfer that the core answered before the
   reset reached its registers may still complete, up to three ``pclk``
   edges later, with that answer. When ``rst_n`` rises, an initialization sweep writes zero to every
   grant row and every directory word in 256 cycles, with the fabric ports
@@ -390,7 +402,10 @@ Partition ports
 
 ``gfd_bank`` is instantiated as ``u_bank0`` to ``u_bank7``. All its ports are
 timed by ``clk``. Slot inputs are registered at the bank's edge (B0, cycle 3).
-Its outputs leave from registers.
+Its outputs leave from registers. A request or table slot comes at least
+three cycles after a table write slot of the same bank, since the write
+stores its row at B2 through the grant SRAM's one port. The top keeps far
+longer between them.
 
 Slot input
   ==================  =====  ==================================================
@@ -462,4 +477,4 @@ reset, returned by ``evict_credit`` when the message leaves the invalidation
 port). A probe answer is never held by a credit, but never overtakes an
 earlier eviction. The requester's own bank answers for a read for ownership
 too, with its own host's bit cleared, so the top collects eight answers for
-each probe.
+each probe. A denied part answers with no hosts and ``ret_error`` low.

@@ -97,7 +97,8 @@ Decisions made to write it
   * A probe number is free again when its message enters the output queue.
     Its output place is held until the message leaves.
   * An own slot that allocates and evicts queues its eviction ahead of its own
-    probe answer.
+    probe answer. The RTL sends the answer first. The interface specification
+    (Ordering) leaves that order free.
   * The requester's own bank answers every probe, also a denied one, so the
     top counts one answer from each bank.
 
