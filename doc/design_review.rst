@@ -51,7 +51,9 @@ it stands in the run records and the bench.
        from each bank, and a hold only when the free entries fall below the
        slots still in flight.
      - ``workload``, ``holds``
-     - passes (workload 4000, holds)
+     - passes (holds; workload with the fixed bank rotation, 4000). The
+       workload with banks drawn at random misses 4000 for another cause
+       (plan, Throughput)
    * - R4
      - SRAM contents are undefined after reset.
      - Gate-level runs start the memories at random values or all ones, so
@@ -151,8 +153,9 @@ it stands in the run records and the bench.
        core writes a mixture of two transfers.
      - medium
      - Address, data and direction are held in ``pclk`` registers without
-       reset, loaded only when the request and the synchronized acknowledge
-       are both low. The core applies a write whole or not at all.
+       reset, loaded only when the request, the synchronized acknowledge and
+       the core's synchronized copy of the request are all low. The core
+       applies a write whole or not at all.
      - ``apb_reset``, which sweeps the APB reset across the core's write
        window
      - passes (apb_reset)
