@@ -78,6 +78,13 @@ that the verdicts do not show, each with its figure and cause:
   acknowledged, and with a slower ``clk`` that acknowledge completes the
   next transfer. The RTL after the release (commit 0350f0c) mends it, and no
   release of that RTL is made yet.
+- The sustained workload of this release's bench used a fixed bank
+  rotation, on which the block gives 4,000 requests per 1,000 cycles. With
+  the four ports on four different banks drawn at random every cycle and one
+  read for ownership every fifth cycle the RTL after the release, whose
+  arbiter and banks are this release's, gives 3,844 to 3,874 (plan,
+  Throughput), short of the 4,000 of the requirements. The release itself
+  was not run on that load.
 - Two mutants of the top survive the bench (23 and 96); ``make
   mutant-proofs`` proves each equal to the RTL.
 - The top's timing models give the ``clk`` clock-tree path's minimum above

@@ -1,0 +1,65 @@
+Both levels from an empty build folder, fifth run
+=================================================
+
+This run lays out the top's RTL as changed at 0350f0c, whose APB interface
+keeps a request raised across an APB reset until the core has seen it and
+whose configuration controller no longer answers a grant-table read whose
+request has fallen. The bank's RTL and flow are unchanged since release 1.0.
+
+The build folder was empty. ``make bank-final bank-gds bank-views
+FLOW_THREADS=12`` built the bank at 95b2419. ``make signoff FLOW_THREADS=12
+TOP_THREADS=10 SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record`` was then started at
+a50b514, on the same folder. Between the two commits no input of a bank
+stage changed, so it found the bank built, started the bank's sign-off run
+and built the top from synthesis on (the top's synthesis had been run at
+0350f0c, whose top inputs are those of a50b514).
+
+Bank
+----
+
+Every bank stage ran from nothing, at 12 threads. Detailed route ran beside
+the CI rehearsal of the same commits.
+
+===========================  ==============  ==============
+Figure                       clean_run_4     this run
+===========================  ==============  ==============
+setup WNS at SS              +10.5 ps        +10.5 ps
+hold WNS at FF               +5.0 ps         +5.0 ps
+cells at final               27,274          27,274
+cell area                    4,332.5 um2     4,332.5 um2
+utilization at final         56.5%           56.5%
+hold buffers                 5.77%           5.77%
+SLVT cells                   5.6%            5.6%
+detailed route               151 minutes     109 minutes
+ECO stage                    53 minutes      29 minutes
+===========================  ==============  ==============
+
+Synthesis to global route took 14 minutes. The ECO stage did not stop in
+pin access, added 170 cells and left no router violation::
+
+    slack_ps             wns_before tns_before  wns_after  tns_after
+    shift_hold_FF             -12.0      -12.0        5.3        0.0
+    func_setup_SS               3.9        0.0       10.2        0.0
+    func_hold_FF               -8.6      -17.1        5.0        0.0
+
+Top
+---
+
+The bank's sign-off run, started by ``make signoff`` beside the top's
+flow::
+
+    SIGNOFF PASS gfd_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: bench_requests_per_kcycle=3871 ... cell_area_um2=4332.5 wire_length_um=1.8331e+05 power_mw=25.089 period_ns=1 setup_slack_ns=0.010505 hold_slack_ns=0.005004
+
+The bank's limits hold no throughput goal, so its bench figure is only
+recorded there. The wire length is clean_run_4's to the last digit given.
+
+Top
+---
+
+The top's synthesis gave 48,101 cells (clean_run_4: 48,201). Placement
+took 506 s (global) and 125 s, and left one setup endpoint at -1.5 ps. The
+clock tree took 677 s, with a domain skew of 78.3 ps at SS (473.1 to 551.4
+ps, banks included through their views).
+
+The run is in progress at this commit: the top is in global route.

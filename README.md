@@ -18,14 +18,13 @@ ways.
 
 ## Targets
 
-Rows marked clean-4 come from record clean_run_4: one `make
-signoff TOP_THREADS=8 SIGNOFF_ARGS=--record` started on an empty build folder
-at d15217b, stopped by the end of a working session during the top's
-detailed route, and started again on the same build folder; the mend stage
-and everything after it ran at 2c7e012, and every stage that ran earlier
-has inputs of the same content at 2c7e012 (the record gives each step).
-Both levels are signed off (SIGNOFF PASS), and every own check passes.
-Rows marked clean-3 come from record clean_run_3, clean-1 from clean_run_1.
+Rows marked clean-4 come from record clean_run_4, the run of release 1.0:
+one `make signoff TOP_THREADS=8 SIGNOFF_ARGS=--record` started on an empty
+build folder at d15217b and started again on the same folder at 2c7e012
+(the record gives each step), on the top's RTL before 0350f0c. Both levels
+passed sign-off there. The bank's figures hold for this commit, whose bank
+RTL and flow are the same; the top's are of the earlier RTL. Rows marked
+clean-3 come from record clean_run_3, clean-1 from clean_run_1.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -71,23 +70,24 @@ other runs and the cause of the miss, which stands in `signoff/pending`.
 
 ## Status
 
-Release 1.0 is tagged `v1.0` on the commit that brings record clean_run_4,
-the run log of one `make signoff` started on an empty build folder (see
-Targets for the commits it ran at). Both levels are signed off: SIGNOFF
-PASS gfd_bank (28 checks) and SIGNOFF PASS gfd_top (29) in the run with
-`--record`, and the release bars pass in runs of their own (`signoff run
-signoff/NAME.toml --release`: gfd_bank 29, gfd_top 30, record comparison
-included). Every step of `make signoff` passes on the same databases (views,
-scan shift, APB reset, four-state, flat timing with the flat budget table,
-clock tree, targets). `doc/release.rst` lists what is signed off, the
-release's limits and how to rebuild it.
+The design is not signed off at this commit. The top's RTL changed after
+release 1.0 (commit 0350f0c: a request to the core now survives an APB reset
+until the core has seen it, so the acknowledge of a dropped transfer can no
+longer complete the next one at any ratio of `clk` to `pclk`). The bank's
+RTL is unchanged. Release 1.0's databases and record clean_run_4 are of the
+earlier top RTL, and the layout of this RTL is record clean_run_5, still in
+progress: the bank passed sign-off (SIGNOFF PASS gfd_bank, 28 checks) with
+the figures of clean_run_4, and the top is being routed.
 
-The run was not one uninterrupted command: the end of a working session
-stopped it in the top's detailed route, and its mend stage failed once on a
-fault of the new budget pass, corrected at 2c7e012, after which the run was
-started again on the same build folder. A whole run takes longer than one
-working session on this machine (the bank's detailed route alone took 151
-minutes).
+The sustained workload misses its throughput target with the banks drawn
+at random (3871 requests a kilocycle against 4000, plan, Throughput), and
+the miss stands in `signoff/pending`. The top's sign-off verdict is
+therefore at best SIGNOFF OPEN until the arbiter changes.
+
+Release 1.0 (tag `v1.0`, record clean_run_4) passed sign-off at both levels
+with the bench of its day, whose workload used the fixed bank rotation.
+`doc/release.rst` lists what it signed off and its limits, the APB reset
+limit and the throughput miss among them.
 
 The surviving mutants 23 and 96 are proved equal to the RTL by `make
 mutant-proofs`, with core and APB resets at any point.
@@ -102,7 +102,7 @@ its ECO and mend stages, the hand-off views of both levels
 (`make views`), one `make signoff` from an empty build folder (clean_run_4),
 and release 1.0.
 
-`signoff/pending` is empty, since nothing fails.
+`signoff/pending` holds one row, the throughput goal of the top.
 
 ## RTL freeze
 
