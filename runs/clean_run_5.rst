@@ -62,4 +62,18 @@ took 506 s (global) and 125 s, and left one setup endpoint at -1.5 ps. The
 clock tree took 677 s, with a domain skew of 78.3 ps at SS (473.1 to 551.4
 ps, banks included through their views).
 
-The run is in progress at this commit: the top is in global route.
+=================================  ==============  =============
+Figure                             SS              FF
+=================================  ==============  =============
+setup WNS after global route       +2.7 ps         +173.5 ps
+hold WNS after global route        +21.5 ps        +2.6 ps
+global-route overflow              0
+latest clock edge, banks included  538.7 ps        362.7 ps
+domain skew                        78.2 ps         51.7 ps
+cells after global route           56,321
+=================================  ==============  =============
+
+Global route took 838 s and detailed route 2,550 s, with no router or
+antenna violation.
+
+The run is in progress at this commit: the top is in its ECO stage.
