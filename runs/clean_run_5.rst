@@ -76,4 +76,13 @@ cells after global route           56,321
 Global route took 838 s and detailed route 2,550 s, with no router or
 antenna violation.
 
-The run is in progress at this commit: the top is in its ECO stage.
+The ECO stage took 2,952 s, did not stop in pin access, added 622 cells,
+routed 58,321 nets again and left no router violation::
+
+    slack_ps             wns_before tns_before  wns_after  tns_after
+    shift_setup_SS            426.5        0.0      424.8        0.0
+    shift_hold_FF               5.6        0.0        9.7        0.0
+    func_setup_SS               6.7        0.0        8.6        0.0
+    func_hold_FF                1.1        0.0        8.3        0.0
+
+The run is in progress at this commit: the top is in its mend stage.
