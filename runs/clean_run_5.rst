@@ -85,4 +85,24 @@ routed 58,321 nets again and left no router violation::
     func_setup_SS               6.7        0.0        8.6        0.0
     func_hold_FF                1.1        0.0        8.3        0.0
 
-The run is in progress at this commit: the top is in its mend stage.
+The mend stage's budget pass, on the ECO stage's extracted wiring, chose 12
+bank inputs within 20 ps of their maximum and 2 within 15 ps of their
+minimum::
+
+    budget: u_bank0/slot_port[0] setup 7.9 ps to its maximum of 660
+    budget: u_bank3/verdict_grant setup 7.4 ps to its maximum of 580
+    budget: u_bank0/slot_valid hold 13.1 ps past its minimum of 0
+    budget: u_bank4/inject_valid hold 7.9 ps past its minimum of 0
+    budget: 12 setup and 2 hold pins of 656
+
+It upsized the slow cells on the setup pins' paths and buffered the two hold
+pins. The stage took 1,896 s, routed 7 nets again with no router violation,
+and left::
+
+    slack_ps             wns_before tns_before  wns_after  tns_after
+    shift_hold_FF               9.8        0.0        9.7        0.0
+    func_setup_SS               8.3        0.0       20.0        0.0
+    func_hold_FF                6.0        0.0        8.2        0.0
+
+The run is in progress at this commit: the top's final stage, GDS and
+sign-off follow.
