@@ -17,7 +17,9 @@ budget table missed two bank pins, by 1.6 and 0.7 ps; the mend stage's
 bank port budget pass closes such pins, and the run record gives the
 figures after it. Release 1.0 comes from a later run, ``clean_run_4``, whose
 main figures are in the release notes; the notes here were not measured
-again on its databases.
+again on its databases. The scan chain table alone comes from
+``clean_run_5``, since the top's RTL of 0350f0c changed the lengths of the
+top's chains.
 
 Outline
 -------
@@ -276,11 +278,10 @@ complement of what was shifted in.
 ==========  ==============================  =====  ============  ============  ============
 Chains      Through                         Clock  Flops each    Shifted out   Run
 ==========  ==============================  =====  ============  ============  ============
-0 to 15     bank *b* holds chains 2\ *b*    clk    2,863         inverted      clean_run_3
+0 to 15     bank *b* holds chains 2\ *b*    clk    2,863         inverted      clean_run_5
             and 2\ *b*\ +1
-16, 17      the top's ``clk`` registers     clk    4,542         true          clean_run_3
-18          the top's ``clk`` registers     clk    4,543         inverted      clean_run_3
-19          the top's ``pclk`` registers    pclk   88            true          clean_run_3
+16 to 18    the top's ``clk`` registers     clk    4,543         inverted      clean_run_5
+19          the top's ``pclk`` registers    pclk   91            inverted      clean_run_5
 ==========  ==============================  =====  ============  ============  ============
 
 In ``shift`` the tester drives ``clk`` and ``pclk`` at 100 MHz and holds

@@ -39,6 +39,8 @@ clean-3-top-c     top      fdf655a   GDS, sign-off   +16.3      0              +
 clean-3-top-d     top      d15217b   GDS, sign-off   +16.3      0              +8.5    0         0      57,191 cells     clean_run_3
 clean-4-bank      bank     d15217b   GDS, sign-off   +10.5      0              +5.0    0         0      27,274 cells     clean_run_4
 clean-4-top       top      2c7e012   GDS, sign-off   +21.1      0              +9.2    0         0      57,198 cells     clean_run_4
+clean-5-bank      bank     95b2419   GDS, sign-off   +10.5      0              +5.0    0         0      27,274 cells     clean_run_5
+clean-5-top       top      a50b514   GDS, sign-off   +20.0      0              +8.0    0         0      56,951 cells     clean_run_5
 ================  =======  ========  ==============  =========  =============  ======  ========  =====  ===============  ======================
 
 Each record is the file of its name in this folder.

@@ -14,37 +14,36 @@ copies of one hardened partition, `gfd_bank` (`u_bank0` to `u_bank7`). Each
 bank serves four hosts with a 256x128 grant SRAM and five 256x64 directory
 ways.
 
-![The routed top, record clean_run_4](runs/img/clean_run_4_top.png)
+![The routed top, record clean_run_5](runs/img/clean_run_5_top.png)
 
 ## Targets
 
-Rows marked clean-4 come from record clean_run_4, the run of release 1.0:
-one `make signoff TOP_THREADS=8 SIGNOFF_ARGS=--record` started on an empty
-build folder at d15217b and started again on the same folder at 2c7e012
-(the record gives each step), on the top's RTL before 0350f0c. Both levels
-passed sign-off there. The bank's figures hold for this commit, whose bank
-RTL and flow are the same; the top's are of the earlier RTL. Rows marked
-clean-3 come from record clean_run_3, clean-1 from clean_run_1.
+Rows marked clean-5 come from record clean_run_5, the layout of this
+commit's RTL (see Status). Rows marked clean-4 come from record
+clean_run_4, the run of release 1.0 on the top's RTL before 0350f0c; its
+bank figures equal clean_run_5's, and its top figures were not measured
+again. Rows marked clean-3 come from record clean_run_3, clean-1 from
+clean_run_1.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +10.5 ps, top +21.1 ps (sign-off); flat +19.1 ps inside the banks, +18.9 ps inside the top, top to bank +40.5 ps, bank to top +121.4 ps; every bank pin of the eight copies within the bank's port budgets (flat budget table, smallest margin 10.6 ps) | clean-4 |
-| Hold at SS and FF | met | bank +5.0 ps, top +9.2 ps at FF in both modes (sign-off); flat +3.6 ps at FF inside the banks | clean-4 |
+| Main clock, setup at SS with 5% OCV | 1.0 GHz | bank +10.5 ps, top +20.0 ps (sign-off); flat +19.1 ps inside the banks, +20.0 ps inside the top, top to bank +20.9 ps, bank to top +78.3 ps; every bank pin of the eight copies within the bank's port budgets (flat budget table, smallest margin 16.8 ps) | clean-5 |
+| Hold at SS and FF | met | bank +5.0 ps, top +8.0 ps at FF (sign-off); flat +3.6 ps at FF inside the banks | clean-5 |
 | Latency to result or invalidation | at most 12 cycles | 10 to a result and 12 to a back-invalidation in every bank (per-bank table in the plan) | bench latency run |
 | Throughput, sustained workload | 4000 requests a kilocycle | missed: 3871 (3844 to 3874 over seeds 1 to 4) with the four ports on four different banks drawn at random every cycle and one read for ownership every fifth cycle; 4000 on the fixed bank rotation and with reads for ownership at least two cycles apart (plan, Throughput) | bench workload runs |
-| Clock insertion delay | at most 600 ps | 547.6 ps at SS, 385.0 ps at FF, flat, latest edge without derates (clock-tree script) | clean-4 |
-| Clock skew across the domain | at most 100 ps | 85.5 ps at SS, 65.5 ps at FF, flat (clock-tree script) | clean-4 |
+| Clock insertion delay | at most 600 ps | 549.8 ps at SS, 387.5 ps at FF, flat, latest edge without derates (clock-tree script) | clean-5 |
+| Clock skew across the domain | at most 100 ps | 80.5 ps at SS, 66.6 ps at FF, flat (clock-tree script) | clean-5 |
 | Port registers against mean arrival | within 5% of the period or 30 ps, whichever is larger, as sign-off applies it to ASAP7 (50 ps on `clk`, 500 ps on `pclk`) | bank 20.0 ps; top 24.1 ps on `clk` (sign-off, SS) | clean-4 |
 | Clock-pin slew | 60 ps at TT | bank 51.5 ps; top 49.0 ps (sign-off) | clean-4 |
-| SLVT share | at most 25% of cells | bank 5.6%; top 8.0% | clean-4 |
-| Hold-buffer share | under 10% of cell area | bank 5.77%; top 1.92% | clean-4 |
+| SLVT share | at most 25% of cells | bank 5.6%; top 8.1% | clean-5 |
+| Hold-buffer share | under 10% of cell area | bank 5.77%; top 1.82% | clean-5 |
 | Partition utilization | 54% | 53.8% placed, 56.5% final | clean-4 |
 | Outline | bank at most 17,100 um2, top at most 183,400 um2 | bank 17,052 um2; top 180,527 um2 (640.44 x 281.88 um; sign-off) | clean-4 |
-| Channels between partitions | at most 12 um | 8.7 um | clean-4 |
+| Channels between partitions | at most 12 um | 8.7 um | clean-5 |
 | Layers | bank M1-M6, top M7, M8-M9 power | bank routed on M2-M6; top on M2-M7, grid M5-M9 | clean-1 |
 | IR drop | 3% a rail (1% bank, 2% top) | bank 0.26% on VDD, 0.30% on VSS; top 1.56% on VDD, 1.22% on VSS (sign-off); sum 1.86% | clean-4 |
 | Bank size | about 22,000 cells | 23,134 cells at five ways (synthesis), 27,274 at final | clean-4 |
-| Top size | about 17,000 cells (estimate) | 48,201 cells in synthesis (47,994 before the reset fix), to which the plan is corrected (the stores are listed there); 57,198 at final | clean-4 |
+| Top size | about 17,000 cells (estimate) | 48,101 cells in synthesis, to which the plan is corrected (the stores are listed there); 56,951 at final | clean-5 |
 
 Latency to each bank, in cycles from the fabric port register to the
 result port register and to the invalidation port register, from the bench's
@@ -75,9 +74,12 @@ release 1.0 (commit 0350f0c: a request to the core now survives an APB reset
 until the core has seen it, so the acknowledge of a dropped transfer can no
 longer complete the next one at any ratio of `clk` to `pclk`). The bank's
 RTL is unchanged. Release 1.0's databases and record clean_run_4 are of the
-earlier top RTL, and the layout of this RTL is record clean_run_5, still in
-progress: the bank passed sign-off (SIGNOFF PASS gfd_bank, 28 checks) with
-the figures of clean_run_4, and the top is being routed.
+earlier top RTL. The layout of this RTL is record clean_run_5, one `make
+signoff SIGNOFF_ARGS=--record` on a build folder that started empty (the
+bank built beforehand by its own command, at a commit with the same bank
+inputs). It gives SIGNOFF PASS gfd_bank (28 checks) and SIGNOFF OPEN gfd_top
+(28 checks passed, the throughput goal open), and every own step of `make
+signoff` passes.
 
 The sustained workload misses its throughput target with the banks drawn
 at random (3871 requests a kilocycle against 4000, plan, Throughput), and
